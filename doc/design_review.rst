@@ -1,0 +1,78 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began,
+by reads on ordinary operation, on limits, errors and mode changes, and on the
+budgets. A second read later worked further cases through the plan. Every
+finding below came with a failing case, and the specification was corrected as
+stated. No requirement was eased. The last column names the bench run, check
+or flow run that covers the finding; bench runs are the ``+test=`` names of the
+top-level testbench.
+
+First review
+------------
+
+=====  ========  ==========================================  ==========================================  ================================
+No.    Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ================================
+R1     high      The loop waited for a new peak on the new   Every slot moves to the new bank at the     ``sparse_close``, ``workload``;
+                 bank, so with sparse peaks the first        swap, and the loop ends at the first        goal on ``bench_max_loop_cycles``
+                 cancelled output came about 700 cycles      output whose every iteration read after
+                 after the close.                            the swap.
+R2     high      Frame-gated state saw no clock edge in      Every clock-gate enable includes the        ``reset_mid``; four-state reset
+                 reset, so a slot survived a reset.          synchronized reset.                         run; gate-level runs from all ones
+R3     high      Iteration 2 raised peaks on delay-line      Each iteration has a valid count, and an    ``bringup``; gate-level runs from
+                 words never written after reset.            invalid sample counts as zero magnitude.    random starts
+R4     high      A late commit reached the build but not     Three rotating regions; a close makes the   ``commit_seq``
+                 the center-tap sum (center 768, not         committed region active with its center
+                 1024).                                      tap and energy before the weight step.
+R5     high      A close 169 cycles after the previous one   An update runs from its close to its swap,  ``close_169``
+                 rewrote a bank about to become active.      and a close inside it is skipped.
+R6     medium    Clearing the accumulators 88 cycles after   Two accumulator sets swap at the close;     ``dense_close``
+                 the close lost next-interval peaks.         events are counted by their frame.
+R7     medium    The size table did not add up to 80,000     Table rebuilt; the outline follows the      first synthesis record in runs/
+                 cells and left out hold buffers.            synthesized area.
+R8     medium    About 56 multipliers at 709 ps needed more  Every multiplier has at least two stages,   placed timing at SS and the
+                 SLVT than the 25% limit allows.             the widest three.                           SLVT share in runs/
+R9     medium    Buffers driving register-file pins were     The flow adds those buffers to the          floorplan check on the placed
+                 legalized outside its region.               region's group before each legalization.    database
+R10    medium    With ``scan_en`` held in the flow, shift    The flow's constraints leave ``scan_en``    shift-mode hold in sign-off
+                 paths got no hold repair.                   free.
+R11    medium    Counting outputs over the whole run read    ``sample_msps`` counts whole source         ``workload``
+                 487.7 Msps for a 491.52 Msps source.        patterns once output has started.
+R12    medium    The ceiling of 160,000 cells lets a netlist Not changed. The project's count fails      cell-count check
+                 larger than the machine fits pass.          above 110,000 synthesized cells.
+R13    low       The SRAM's Liberty already counts 3.8 mW.   Kept on the safe side, with SRAM clocks     power and IR in sign-off
+                                                             gated when idle.
+R14    low       A packet word in the first edges after      The specification gives the edges (Reset    ``reset_mid``
+                 ``rst_n`` falls was accepted then lost.     section).
+=====  ========  ==========================================  ==========================================  ================================
+
+Second review
+-------------
+
+=====  ========  ==========================================  ==========================================  ================================
+No.    Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ================================
+S1     high      With ``scan_en`` held at 1 in the shift     The shift-mode constraints leave            shift-mode setup and hold in
+                 sign-off mode, flip-flops behind clock      ``scan_en`` free, so every scan flip-flop   sign-off; unclocked-register
+                 gates have no clock there and a shift       keeps a clock there and its shift hold is   check (constrained)
+                 hold miss of 10 ps would pass.              checked.
+S2     high      A close before the first commit built a     Each carrier has a loaded flag; an          ``bringup``
+                 pulse from unwritten SRAM words and turned  unloaded carrier has weight 0 and reads
+                 cancellation on.                            as zero, and with no carrier loaded
+                                                             nothing is built or swapped.
+S3     high      With ``pkt_out_ready`` going straight into  ``pkt_out_ready`` drives the next state of  ``backpressure`` and the
+                 a flip-flop, a waiting word was taken       the ``pkt_out_valid`` register only, and    testbench's protocol checks
+                 twice or never.                             valid is low for one cycle after each
+                                                             transfer.
+S4     medium    The error energy of an interval was         ``P_c`` is the interval's summed squared    ``workload``, ``dense_close``
+                 compared with a mean power, so every        magnitude in the accumulator's units
+                 weight stepped down.                        (interface specification, power reports).
+S5     medium    A skipped close left old error in a set,    A skipped close clears the collecting set,  ``close_169``
+                 or mixed two intervals.                     discards its interval's peaks and keeps
+                                                             the same set.
+S6     medium    The asynchronous assertion of the           Two more flip-flops without asynchronous    ``reset_mid``; four-state reset
+                 synchronizer reached registers and clock    clear follow the synchronizer, and only     run
+                 gates unsynchronized.                       their output resets the block.
+=====  ========  ==========================================  ==========================================  ================================

@@ -1,0 +1,160 @@
+Buyo-CFR interface
+==================
+
+The block has a sample input, a sample output and a 64-bit packet channel in
+each direction for configuration and status, all on ``clk``. Every input port
+goes straight into a flip-flop, and every output comes from one. Timing of
+events is given in edges, as in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+==================  ====  =====  =========================================
+Port                Dir   Bits   Function
+==================  ====  =====  =========================================
+``clk``             in    1      1.41 GHz clock
+``rst_n``           in    1      asynchronous reset, active low
+``in_valid``        in    1      sample strobe, at most every second cycle
+``in_i``, ``in_q``  in    16     sample, s1.15
+``out_valid``       out   1      output sample strobe
+``out_i``, ``out_q`` out  16     output sample, s1.15
+``pkt_in_valid``    in    1      packet word offered
+``pkt_in_ready``    out   1      packet word taken when both are high
+``pkt_in_data``     in    64     packet word
+``pkt_in_last``     in    1      last word of a packet
+``pkt_out_valid``   out   1      status or response word offered
+``pkt_out_ready``   in    1      word taken when both are high
+``pkt_out_data``    out   64     status or response word
+``pkt_out_last``    out   1      last word of a packet
+``scan_en``         in    1      scan shift enable, 0 in functional use
+``scan_in``         in    16     scan chain inputs
+``scan_out``        out   16     scan chain outputs
+==================  ====  =====  =========================================
+
+``out_i`` and ``out_q`` are valid only while ``out_valid`` is high, and hold
+their last value otherwise.
+
+Packet input
+------------
+
+Every input packet is a sequence of 64-bit words, and every word is a command
+of its own. The opcode is in bits 63 to 56. ``pkt_in_last`` matters only on
+power reports, where it closes the interval. A word is executed two edges
+after it is accepted, in the order of acceptance.
+
+================  ======  ====================================================
+Command           Opcode  Fields
+================  ======  ====================================================
+REG_WRITE         0x01    [55:48] tag, [47:32] address, [31:0] data
+REG_READ          0x02    [55:48] tag, [47:32] address
+PULSE_WRITE       0x03    [50:48] carrier, [45:40] tap, [31:16] I, [15:0] Q
+PULSE_COMMIT      0x04    [50:48] carrier, [15:0] pulse energy E (u8.8)
+POWER_REPORT      0x05    [50:48] carrier, [31:0] power P (units of 2^-11)
+================  ======  ====================================================
+
+Bits not listed are ignored. A word with any other opcode is dropped and
+counted in ``BAD_WORDS``. A read or write of an address not in the register
+table reads 0 and writes nothing.
+
+``pkt_in_ready`` is a register. It is low during reset, at the edges from
+``e + 80`` to ``e + 180`` of every update whose closing word was accepted at
+edge ``e`` (``UPDATE_HOLD_FIRST`` and ``UPDATE_HOLD_LAST``), and while the
+output queue has fewer than 16 free entries. The update window covers the builder's use of the pulse SRAMs and the
+writing of the status packet, so that no packet word waits inside the block.
+
+Packet output
+-------------
+
+Words leave through a 32-entry queue. ``pkt_out_valid`` is a register whose
+next state also depends on ``pkt_out_ready``: a word stays offered until it is
+taken, it is taken exactly once, and after each transfer ``pkt_out_valid`` is
+low for one cycle while the next word is loaded. The channel therefore carries
+at most one word every second cycle.
+
+================  ======  =========================================================
+Packet            Opcode  Words
+================  ======  =========================================================
+READ_RESPONSE     0x82    one: [55:48] tag, [47:32] address, [31:0] data
+INTERVAL_STATUS   0x90    eleven, below
+================  ======  =========================================================
+
+The interval status is sent once for every update, after the build:
+
+====  ===========================================================================
+Word  Fields
+====  ===========================================================================
+0     [63:56] 0x90, [55:48] flags (bit 0 built, bit 1 no normalization),
+      [47:40] loaded carriers, [39:24] updates so far, [23:8] ``SKIPPED``,
+      [7:0] 0
+1-8   carrier 0 to 7: [63:48] weight after the update (u1.15), [47:0] ``err_c``
+      of the closed interval, saturated
+9     [63:48] ``DROPPED_0``, [47:32] ``DROPPED_1``, [31:16] ``SAT_COMB_0``,
+      [15:0] ``SAT_COMB_1``
+10    [63:48] ``SAT_BUILD``, [47:32] ``DROPPED_2``, [31:16] ``SAT_COMB_2``,
+      [15:0] ``OVERRUN``; ``pkt_out_last`` high
+====  ===========================================================================
+
+Counters of an iteration that is not built read 0. The counters are those of
+the snapshot at the closing word (specification, Update), except
+``SAT_BUILD``, which includes this update's build.
+
+Registers
+---------
+
+Addresses are word addresses. All registers are 32 bits, unused bits read 0.
+
+=========  ================  ======  ========  ===========================================
+Address    Name              Access  Reset     Function
+=========  ================  ======  ========  ===========================================
+0x000      CTRL              RW      0         bit 0 enable: cancellation allowed
+0x001      THRESHOLD         RW      0x7FFF    [15:0] peak threshold T, u1.15
+0x002      ID                RO      see text  [31:16] 0xCF12, [3:0] ITERATIONS
+0x010+c    EVM2_c            RW      0         [15:0] squared EVM target, u0.16
+0x018+c    STEP_c            RW      0         [15:0] weight step, u1.15
+0x020+c    WMIN_c            RW      0         [15:0] lowest weight, u1.15
+0x028+c    WMAX_c            RW      0xFFFF    [15:0] highest weight, u1.15
+0x030+c    WEIGHT_c          RO      0         [15:0] weight in use, u1.15
+0x038+c    POWER_c           RO      0         last reported power P_c
+0x040      STATUS            RO      0         bit 0 pulse built, bit 1 update running,
+                                               [15:8] loaded carriers
+0x041      UPDATES           RO      0         [15:0] updates since reset
+0x042      SKIPPED           RO      0         [15:0] closing reports skipped
+0x044+i    DROPPED_i         RO      0         [15:0] peaks dropped by iteration i
+0x048+i    SAT_COMB_i        RO      0         [15:0] saturated combiner outputs
+0x04C      SAT_BUILD         RO      0         [15:0] saturated builder taps
+0x04D      OVERRUN           RO      0         [15:0] samples ignored for arriving too soon
+0x04E      BAD_WORDS         RO      0         [15:0] packet words with an unknown opcode
+=========  ================  ======  ========  ===========================================
+
+Counters stop at 0xFFFF. A register write takes effect at the edge after the
+word is executed, and a read returns the value at the edge at which it is
+executed.
+
+Requests that meet
+------------------
+
+=======================================  ========================================================
+Case                                     Outcome
+=======================================  ========================================================
+Pulse write against the builder          Cannot meet: ``pkt_in_ready`` is low while the builder
+                                         reads the SRAMs, and writes go only to the writable
+                                         region, which the builder never reads.
+Commit against a closing report          By order of acceptance: a commit accepted before the
+                                         closing word is activated by it, one after is
+                                         activated by the next close that starts an update.
+Two commits before a close               The later one is activated; the earlier region becomes
+                                         writable again.
+Closing report during an update          Skipped and counted (specification, Update).
+Register write against its use           THRESHOLD and CTRL take effect within 16 frames of the
+                                         write, at a frame the block does not fix, so they should
+                                         be changed while no samples enter. EVM2, STEP, WMIN and
+                                         WMAX written during an update may be used by that update
+                                         or the next (order free).
+Register write then read                 The read returns the new value.
+Read while the output queue is filling   ``pkt_in_ready`` falls before the queue can overflow, so
+                                         no response is lost.
+Interval status with the queue short     Sent in full: a closing word is accepted only with 16
+                                         entries free, and at most two reads are in flight.
+Back-pressure on the packet output       Words wait in the queue in order, each taken once.
+Sample in the cycle after another        Ignored and counted in ``OVERRUN``.
+=======================================  ========================================================

@@ -1,0 +1,419 @@
+Buyo-CFR specification
+======================
+
+Buyo-CFR removes peaks from the complex baseband stream of one transmit path.
+Every sample whose magnitude exceeds a threshold and is a local maximum gets a
+cancellation pulse, scaled by its excess over the threshold, subtracted around
+it. The pulse is a weighted sum of up to eight per-carrier pulses, and the
+weights adapt so that each carrier takes the distortion its modulation can
+bear. Two iterations run in series, because the first one's pulses leave
+smaller peaks behind.
+
+The block is one flat level, ``buyo_cfr``, in ASAP7 at 1.41 GHz (709 ps). It
+has one clock, ``clk``, one reset, ``rst_n``, and two modes, ``func`` and
+``shift``. The number of iterations is ``ITERATIONS`` in ``cfr_pkg`` (2, with 1
+to 3 accepted). Ports, packets and registers are given in the interface
+specification (``doc/interface.rst``). This document gives the function, the
+timing of every observable event, and the physical plan.
+
+Conventions
+-----------
+
+Edges are the rising edges of ``clk``. A transfer on a port happens at an edge
+at which its valid (and, for packets, ready) is high. Edge numbers are counted
+from any convenient origin. ``a(f)`` is the edge at which input sample ``f``
+(counted from the end of reset, first sample 0) is accepted.
+
+Fixed-point values are written ``sI.F`` (signed, ``I`` integer bits including
+the sign, ``F`` fractional bits) and ``uI.F`` (unsigned). Following the
+fixed-point practice of *Automated flow for generating hardware description of
+filters* (Kilpeläinen, Tampere University of Technology, 2015), section 4.2,
+internal products and sums keep full precision, and every narrowing rounds to
+nearest and saturates. Widths of sums are derived from the magnitude sum of
+what they add, as in section 2.2.3 (coefficient area) of the same work.
+
+Rounding: ``rnd(v, k) = floor((v + 2^(k-1)) / 2^k)`` for ``k >= 1`` (round
+to nearest, ties toward plus infinity), and ``v * 2^(-k)`` for ``k <= 0``.
+``sat_s(v, n)`` clamps to ``[-2^(n-1), 2^(n-1)-1]`` and ``sat_u(v, n)`` to
+``[0, 2^n-1]``.
+
+Sample frames
+-------------
+
+A sample accepted at edge ``a(f)`` starts frame ``f``. Phase A is the cycle
+from ``a(f)`` to ``a(f)+1`` and phase B the cycle from ``a(f)+1`` to
+``a(f)+2``. Samples must be at least two cycles apart. A sample that arrives
+at the edge right after another one (``a(f)+1``) is ignored and counted in
+``OVERRUN``.
+
+The sample datapath (detectors, allocators, lanes, combiners, delay lines and
+the register file's read side) advances only in frame cycles and holds in
+between, through clock gates whose enable is phase A or phase B or the
+synchronized reset. Every latency inside it is therefore a whole number of
+frames, whatever the input cadence. The control path (packets, configuration,
+pulse store, builder and adapter) runs in every cycle.
+
+The stream is sample driven. Output sample ``n`` leaves in frame ``n + D``,
+where ``D`` is the sum of the iterations' delays ``D_i``. The output port
+register is loaded at edge ``a(n + D) + K_OUT`` and ``out_valid`` is high for
+the one cycle after that edge. The last ``D`` samples of a burst stay inside
+until more samples arrive.
+
+Every iteration keeps a count of the samples it has received since reset.
+Its output is valid once ``D_i`` samples have entered it, and an invalid
+sample counts as zero magnitude in the next detector, so it raises no peak,
+feeds nothing to the adapter and moves no counter. ``out_valid`` is low
+until ``D`` samples have entered the block.
+
+Sample path of one iteration
+----------------------------
+
+Iteration ``i`` receives sample ``s`` in global frame ``s + O_i``, where
+``O_0 = 0`` and ``O_i = O_(i-1) + D_(i-1)``: ``D_i`` counts from the frame in
+which an iteration receives a sample to the frame in which the next iteration,
+or the output stage, receives it. Frame numbers inside one iteration are local
+(``t = f - O_i``) where the text says so.
+
+Detector
+^^^^^^^^
+
+For input ``x = (xi, xq)``, s1.15 each:
+
+1. ``m2 = xi^2 + xq^2`` (u2.30, 32 bits, exact), and 0 for an invalid sample.
+2. ``T2 = thr^2`` where ``thr`` is ``THRESHOLD[15:0]`` (u1.15).
+3. Sample ``p`` is a peak when it is valid, ``m2(p) > T2``,
+   ``m2(p) >= m2(p-1)`` and ``m2(p) > m2(p+1)``. The detector therefore
+   looks one sample ahead. ``m2(-1)`` after reset is 0.
+4. Reciprocal square root of ``m2`` (``m2 >= 1`` for a peak):
+
+   - ``sh = 2 * floor(clz32(m2) / 2)`` and ``m = m2 << sh`` (32 bits, in
+     ``[2^30, 2^32)``).
+   - ``idx = m >> 26`` (16 to 63) and ``y0 = SEED[idx]``, u2.14, where
+     ``SEED[j] = round(2^14 / sqrt((j + 0.5) / 64))`` (ties away from zero;
+     the table is given in full in ``rtl/cfr_rsqrt.sv``).
+   - ``u = sat_u(rnd(m, 14), 18)`` (u0.18).
+   - ``ysq = rnd(y0 * y0, 12)`` (u3.16, 19 bits).
+   - ``t = rnd(u * ysq, 18)`` (u2.16).
+   - ``h = 3 * 2^16 - t`` (u2.16).
+   - ``r = sat_u(rnd(y0 * h, 15), 18)`` (u2.16). Then
+     ``1 / |x| = r * 2^(sh/2 - 17)`` in real terms.
+5. Excess scale ``q = rnd(thr * r, 16 - sh/2)`` and
+   ``s = sat_u(65536 - q, 16)`` (u0.16), that is ``s = 1 - T/|x|``.
+6. Coefficient ``c = (sat_s(rnd(s * xi, 14), 18), sat_s(rnd(s * xq, 14), 18))``
+   (s1.17 each).
+7. Error energy ``csq = sat_u(rnd(ci^2 + cq^2, 17), 18)`` (u1.17), for the
+   adapter.
+
+Allocator
+^^^^^^^^^
+
+A peak ``p`` is allocated in local frame ``p + A`` if cancellation is on in
+that frame, that is ``CTRL.enable`` is set and the first swap after reset has
+happened in that frame or earlier. Otherwise it is ignored. It takes the lowest free
+of six slots, with coefficient ``c(p)``, and tap position ``k = -63`` in that
+frame. A slot's tap position rises by one every frame, and the slot is free
+again from the frame after the one in which it had ``k = +63``. A slot is
+therefore busy for 127 frames. With all six busy, the peak is dropped and
+counted in ``DROPPED_i``. In sample terms, a peak is dropped exactly when six
+peaks among ``p - 126 .. p - 1`` of the same iteration were allocated.
+
+Register file and lanes
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The composite pulse ``P[k]``, ``k = -63 .. 63``, is conjugate symmetric, and
+``cfr_pulse_rf`` keeps ``P[0] .. P[63]`` as 24-bit words ``{I[11:0], Q[11:0]}``
+(s2.10 each, unity 1024) in two banks. Lane ``l`` serves slot ``2l`` in phase A
+and slot ``2l+1`` in phase B. For a busy slot at tap ``k`` it reads word
+``|k|`` of the bank that is active in that frame, conjugates it for ``k < 0``
+(negates Q), and forms the full-precision complex product
+
+``pi = ci * Pi - cq * Pq`` and ``pq = ci * Pq + cq * Pi`` (s4.27, 31 bits).
+
+A free slot contributes zero. All taps for sample ``s`` of iteration ``i`` are
+read in global frame ``R_i(s) = O_i + s + A + 63``, so a swap at frame ``F``
+changes the pulse for every sample with ``R_i(s) >= F``.
+
+Combiner
+^^^^^^^^
+
+The combiner subtracts the six products from the delayed sample:
+``y = sat_s(rnd((x << 12) - sum(p), 12), 16)`` for each of I and Q, and counts
+each frame with a saturated I or Q in ``SAT_COMB_i``. Each product's magnitude
+is below ``2^17 * 2^11 * 2 = 2^29``, so the sum of six and the shifted sample
+fit 34 bits, which is the width used. The result is the next iteration's
+input, or the block's output.
+
+Delay line
+^^^^^^^^^^
+
+One 256x32 SRAM holds ``{I, Q}`` as a circular buffer. The sample is written in
+phase A and the delayed one read in phase B, so one port serves. The
+iteration's delay is
+
+``D_i = 63 + A + L + C``
+
+where ``A`` is the detector and allocator depth, ``L`` the lane depth and ``C``
+the combiner depth, all in frames; see `Timing constants`_.
+
+Units
+-----
+
+=====================================  ===============================================
+Instance (module)                      Function
+=====================================  ===============================================
+``u_reset_sync`` (cfr_reset_sync)      reset synchronizer, off the scan chains
+``u_frame`` (cfr_frame)                sample and output port registers, frame phases,
+                                       datapath clock gate, active bank and swap
+``g_iter[i].u_iteration``              detector, allocator, three lanes, combiner and
+(cfr_iteration)                        delay line of iteration ``i``
+``u_rf`` (cfr_pulse_rf)                register file, two banks of 64 words, six read
+                                       ports, one write port
+``u_packet`` (cfr_packet_if)           packet ports, queues, registers and counters
+``u_store`` (cfr_pulse_store)          eight carrier SRAMs and their regions
+``u_builder`` (cfr_builder)            weighted sum of the carrier pulses
+``u_adapter`` (cfr_adapter)            error sums, weight step, normalization, swap
+=====================================  ===============================================
+
+SRAMs stand behind ``cfr_sram`` (a fakeram7_256x32 and the clock gate of its
+clock), clock gates behind ``cfr_clock_gate`` (an ICG cell with ``scan_en`` on
+its test enable) and the synchronizer behind ``cfr_reset_sync``.
+
+The datapath and the control path meet at these signals:
+
+===================  ==========  ======================================================
+Signal               From        Meaning
+===================  ==========  ======================================================
+``cfg_enable``       u_packet    ``CTRL.enable``
+``cfg_threshold``    u_packet    ``THRESHOLD[15:0]``
+``swap_arm``         u_adapter   set at edge ``e + SWAP_CYCLES - 1``, cleared by
+                                 ``swap_done``; a frame whose sample is accepted at an
+                                 edge that ends a cycle with ``swap_arm`` high swaps
+``swap_done``        u_frame     one cycle, at the swap
+``active_bank``      u_frame     bank that the lanes read
+``pulse_built``      u_frame     set by the first swap
+``rf_wr_*``          u_builder   write port: enable, tap, ``{I, Q}``; bank is the
+                                 staged one
+``ev_alloc[i]``      iteration   peak allocated, with ``ev_csq[i]`` and ``ev_bank[i]``
+``ev_drop[i]``       iteration   peak dropped
+``ev_sat[i]``        iteration   combiner output saturated
+``ev_overrun``       u_frame     sample ignored
+===================  ==========  ======================================================
+
+Every event of frame ``f`` is a one-cycle pulse in the cycle that starts at
+edge ``a(f) + 2``, so the control path counts it at edge ``a(f) + 3``. A close
+accepted at edge ``e`` therefore takes the events counted up to edge
+``e + 3``, and the snapshot of the counters is read at edge ``e + 4``.
+
+Pulse path
+----------
+
+Each carrier ``c`` has one SRAM with three regions of 64 words (region ``r``
+at addresses ``64 r .. 64 r + 63``, one tap per word, ``{I[15:0], Q[15:0]}``,
+s2.14 each). The regions rotate between three roles: active, committed and
+writable. After reset the active region is 0, the writable region is 1, no
+region is committed, and the carrier is not loaded.
+
+- ``PULSE_WRITE`` writes tap ``k`` of the writable region. A write to tap 0
+  also keeps its I part as the writable region's center tap.
+- ``PULSE_COMMIT`` makes the writable region the committed one, together with
+  the energy ``E`` of the packet and the kept center tap. The new writable
+  region is the one that is neither active nor committed. A second commit
+  before the next close replaces the first, and the region that was committed
+  becomes writable again.
+- A closing report that starts an update makes every committed region active,
+  with its center tap ``p0`` and energy ``E``, and marks that carrier loaded.
+  This happens before the weight step reads them.
+
+A carrier that is not loaded has weight 0, and the builder reads its taps as
+zero, whatever its SRAM holds.
+
+The builder writes tap ``k`` (0 to 63) of the staged register-file bank as
+
+``B[k] = sat_s(rnd(sum_c(w_c * p_c[k]), 19), 12)``
+
+for I and Q, where ``w_c`` (u1.15) are the normalized weights and ``p_c[k]``
+the active regions' taps. Each term is below ``2 * 2 = 4`` in magnitude, so the
+sum of eight is below 32, and 36 bits (s6.29) hold it. A saturated tap counts
+in ``SAT_BUILD``. It writes one tap a cycle.
+
+Adaptation
+----------
+
+Intervals
+^^^^^^^^^
+
+Upstream sends each carrier's power ``P_c`` for the interval in
+``POWER_REPORT`` words. ``P_c`` is the sum of the carrier's squared magnitude
+over all samples of the interval, in units of ``2^-11`` of full scale squared
+(32 bits). The report word with ``pkt_in_last`` high closes the interval. A
+carrier without a report in an interval keeps its previous ``P_c``.
+
+Every allocated peak adds, for each carrier, ``csq * g(b, c)`` to the error
+accumulator of the open interval, where ``b`` is the bank active in the
+peak's allocation frame and ``g(b, c)`` the carrier's error gain for that
+bank (see below). A peak of global frame ``f`` belongs to the interval that a
+closing word accepted at edge ``e`` closes when ``a(f) <= e``, and to the next
+one otherwise. The accumulators have two sets, which swap with every close
+that starts an update. Because ``g(b, c)`` changes only when bank ``b`` is
+rebuilt, which happens at most once an interval and never while ``b`` is
+active, the block keeps the exact sum of ``csq`` for each bank and forms
+``err_c = S_0 * g(0, c) + S_1 * g(1, c)`` at the update. The result is equal
+bit for bit.
+
+Update
+^^^^^^
+
+An update runs from the closing word to the swap, or, when it builds nothing,
+to edge ``e + UPDATE_HOLD_LAST``. A closing word accepted
+during an update is skipped and counted in ``SKIPPED``. A skipped close does
+not rotate regions and does not swap the accumulator sets. It clears the
+collecting set and discards the peaks that belonged to the interval it
+closed, and the next interval starts in the same set.
+
+For a close that starts an update, in order:
+
+1. Region rotation (above) and the snapshot of the counters for the status
+   packet (peaks, drops and saturations of frames with ``a(f) <= e``).
+2. Weight step, for every loaded carrier: with the limit
+   ``lim_c = EVM2_c * P_c`` (u0.16 times the power, same units as ``err_c``,
+   ``2^-27``), the weight moves to ``w_c - STEP_c`` if ``err_c > lim_c`` and
+   to ``w_c + STEP_c`` otherwise, clamped to ``[WMIN_c, WMAX_c]``. A carrier
+   that is not loaded gets weight 0.
+3. Center-tap sum ``S = sum_c(w_c * p0_c)`` (s7.29, 36 bits). If no carrier
+   is loaded or ``S <= 0``, the update keeps its stepped weights, builds
+   nothing and does not swap.
+4. Reciprocal of ``S``: ``z = 34 - msb(S)``, ``m = S << z`` (bit 34 set),
+   ``idx = m[33:28]``, ``y0 = RECIP_SEED[idx]`` (u2.16) with
+   ``RECIP_SEED[j] = round(2^24 / (129 + 2j))``, ``v = sat_u(rnd(m, 17), 18)``,
+   ``t = rnd(v * y0, 16)``, ``h = 2^19 - t``, ``y = sat_u(rnd(y0 * h, 18), 18)``.
+   Then ``1/S = y * 2^(z - 22)`` in the weights' units.
+5. Normalization: ``w_c = sat_u(rnd(w_c * y, 22 - z), 16)``.
+6. Error gains for the staged bank:
+   ``w2_c = rnd(w_c^2, 16)`` (u2.14) and
+   ``g(staged, c) = sat_u(rnd(w2_c * E_c, 12), 18)`` (u8.10).
+7. Build of the staged bank (64 taps), then the status packet.
+8. Swap: the staged bank becomes active in the first frame ``F`` with
+   ``a(F) >= e + SWAP_CYCLES``. From frame ``F`` on, every slot of every
+   iteration reads the new bank for its remaining taps, so the old bank is
+   free again at once. The first swap after reset turns cancellation on.
+
+``err_c`` compares at full width. The status packet reports it saturated to
+48 bits.
+
+Loop
+^^^^
+
+The adaptation loop ends at the first output sample whose every iteration
+read its taps in frame ``F`` or later, which is sample
+``n* = F - A - 63`` (global frames). It leaves at edge
+``a(n* + D) + K_OUT + 1`` as seen by a receiver, and the loop is that edge
+minus ``e``. At the sustained cadence of 5,875 cycles for 2,048 samples
+(under three cycles a sample):
+
+===============================================  ==================
+Step                                             Cycles
+===============================================  ==================
+Close to swap (fixed)                            ``SWAP_CYCLES``
+Wait for the next frame                          up to 3
+Swap frame to output, ``D - A - 63`` frames      3 (``D - A - 63``)
+Output register                                  ``K_OUT + 1``
+===============================================  ==================
+
+Reset
+-----
+
+``rst_n`` is synchronized by two flip-flops that assert at once and release on
+the clock (``cfr_reset_sync``), followed by two plain flip-flops on the free
+clock whose output ``rst`` is the only reset the rest of the block sees. No
+other flip-flop takes ``rst_n``. When ``rst_n`` falls between edges 0 and 1:
+
+- ``pkt_in_ready`` is low from edge 2 on. A word accepted at edge 1 or 2 is
+  discarded by the reset.
+- Samples accepted at edges 1 and 2 are discarded.
+- From edge 3 every control register holds its reset value, and
+  ``out_valid`` and ``pkt_out_valid`` are low.
+
+When ``rst_n`` rises between edges ``R`` and ``R+1``, ``rst`` falls after
+edge ``R+4``. The first sample is accepted at edge ``R+5``, and
+``pkt_in_ready`` is high from edge ``R+5``, so the first packet word is
+accepted at edge ``R+6``. Data registers, the register file and the SRAMs are
+not reset, and cancellation stays off until a pulse has been built.
+
+Timing constants
+----------------
+
+============================  =====  ==================================================
+Name                          Value  Meaning
+============================  =====  ==================================================
+``A``                         12     detector and allocator depth, frames
+``L``                         2      lane depth, frames
+``C``                         2      combiner depth, frames
+``D_i``                       79     iteration delay, ``63 + A + L + C`` frames
+``K_OUT``                     1      output register load after edge ``a(n + D)``
+``SWAP_CYCLES``               200    closing word to the earliest swap frame
+``UPDATE_HOLD_FIRST``         80     first edge after the closing word with no transfer
+``UPDATE_HOLD_LAST``          180    last edge after the closing word with no transfer
+============================  =====  ==================================================
+
+With two iterations ``D = 158``. A sample accepted at edge ``a(n)`` leaves at
+edge ``a(n + 158) + 1``, and ``out_valid`` is seen high at edge
+``a(n + 158) + 2``. At the peak rate that is 318 cycles, or 159 sample periods
+(79.5 an iteration). The loop at the sustained cadence is at most
+``200 + 3 + 3 * 83 + 2 = 454`` cycles.
+
+Clocking, reset and test
+------------------------
+
+The tree is built from ``clk``. The SRAM clock pins hang on the register tree,
+not on a separate macro tree, so that SRAMs and the flip-flops around them see
+the same arrival. Port registers sit within 30 ps of the mean arrival. Clock
+gates are ICG cells behind ``cfr_clock_gate``, with ``scan_en`` on the test
+enable:
+
+- one gate for each iteration's frame-stepped datapath (phase A or B),
+- one for each register-file word (its write),
+- one for each SRAM (its access).
+
+Every gate's enable includes ``rst``, so that reset completes in a fixed
+number of cycles whatever ``in_valid`` does.
+
+All flip-flops except the four of ``cfr_reset_sync`` become scan flip-flops
+(SDFH, which has only an inverted output, so a chain inverts at every stage)
+after the floorplan, and are stitched into 16 chains of equal length by
+location after the first global placement. The functional constraints hold
+``scan_en`` at 0. The shift constraints (100 MHz) and the flow's own
+constraints leave it free, so that every flip-flop behind a clock gate keeps a
+clock in shift and its shift paths get hold repair and a hold check, and so
+that ``scan_en`` gets a buffer tree. The functional mode has no false or
+multicycle path. The only exception is the bound on the asynchronous reset.
+
+Floorplan
+---------
+
+Sample data runs west to east and pulse data north to south:
+
+::
+
+     north  | pkt, cfg |  8 pulse SRAMs in mirrored pairs |             |
+            | adapter  |  builder                        |             |
+     west   |----------+--------+------------+-----------+-------------| east
+     pins   | in regs  | iter 0 | register   | iter 1    | combiner 1  | out
+            | det 0    | lanes  | file       | det,lanes | out regs    | pins
+            | alloc 0  | comb 0 | (region)   |           |             |
+     south  | [delay line 0]    | clk, rst_n, scan        | [delay 1]   |
+
+The core is the synthesized cell area, with scan flip-flops, plus the ten
+SRAMs (351 um2 each), at 58% utilization, in a 1.6:1 outline with the long
+side east-west. The eight pulse SRAMs sit flush with the north core edge, and
+the two delay-line SRAMs flush with the south edge at the ends of their
+iterations. The register file and its read-port logic lie in an exclusive
+region under a third of the core between the two iterations' lanes, at about
+50% utilization inside, and the clock and repair buffers that drive its pins
+join the region before each legalization.
+
+Signals route on M2 to M7. M7 has a 64 nm pitch, and every third M7 track,
+counted from the die's west edge and starting with the first, is reserved for
+SoC buses, so the block draws nothing on it. Power uses M1 and M2 rails, M5
+and M6 straps, and M8 and M9 straps with the power pins on M9. The static drop
+is at most 3% a rail (21 mV at 0.7 V), with each SRAM taken at 3 mW above its
+Liberty power.
