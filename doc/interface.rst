@@ -52,14 +52,19 @@ PULSE_COMMIT      0x04    [50:48] carrier, [15:0] pulse energy E (u8.8)
 POWER_REPORT      0x05    [50:48] carrier, [31:0] power P (units of 2^-11)
 ================  ======  ====================================================
 
-Bits not listed are ignored. A word with any other opcode is dropped and
+Bits not listed are ignored. A power report sets ``POWER_c`` even when its
+close is skipped, and the closing word's own power is used by its update. A word with any other opcode is dropped and
 counted in ``BAD_WORDS``. A read or write of an address not in the register
 table reads 0 and writes nothing.
 
 ``pkt_in_ready`` is a register. It is low during reset, at the edges from
 ``e + 80`` to ``e + 180`` of every update whose closing word was accepted at
 edge ``e`` (``UPDATE_HOLD_FIRST`` and ``UPDATE_HOLD_LAST``), and while the
-output queue has fewer than 16 free entries. The update window covers the builder's use of the pulse SRAMs and the
+output queue has fewer than 16 free entries. The register for edge ``n + 1``
+is loaded at edge ``n`` from the queue as it stands after edge ``n``, and a
+read response enters the queue at the edge at which its read is executed. The
+output register that drives ``pkt_out_data`` is not one of the 32 entries.
+The update window covers the builder's use of the pulse SRAMs and the
 writing of the status packet, so that no packet word waits inside the block.
 
 Packet output
@@ -68,8 +73,9 @@ Packet output
 Words leave through a 32-entry queue. ``pkt_out_valid`` is a register whose
 next state also depends on ``pkt_out_ready``: a word stays offered until it is
 taken, it is taken exactly once, and after each transfer ``pkt_out_valid`` is
-low for one cycle while the next word is loaded. The channel therefore carries
-at most one word every second cycle.
+low for one cycle while the next word is loaded. A word that enters an
+empty queue is offered from the next edge. The channel therefore carries at
+most one word every second cycle.
 
 ================  ======  =========================================================
 Packet            Opcode  Words
@@ -83,9 +89,10 @@ The interval status is sent once for every update, after the build:
 ====  ===========================================================================
 Word  Fields
 ====  ===========================================================================
-0     [63:56] 0x90, [55:48] flags (bit 0 built, bit 1 no normalization),
-      [47:40] loaded carriers, [39:24] updates so far, [23:8] ``SKIPPED``,
-      [7:0] 0
+0     [63:56] 0x90, [55:48] flags (0x01 built, 0x02 nothing built because
+      no carrier is loaded or the center-tap sum is not positive),
+      [47:40] loaded carriers, [39:24] updates so far, this one included,
+      [23:8] ``SKIPPED``, [7:0] 0
 1-8   carrier 0 to 7: [63:48] weight after the update (u1.15), [47:0] ``err_c``
       of the closed interval, saturated
 9     [63:48] ``DROPPED_0``, [47:32] ``DROPPED_1``, [31:16] ``SAT_COMB_0``,
@@ -115,20 +122,22 @@ Address    Name              Access  Reset     Function
 0x028+c    WMAX_c            RW      0xFFFF    [15:0] highest weight, u1.15
 0x030+c    WEIGHT_c          RO      0         [15:0] weight in use, u1.15
 0x038+c    POWER_c           RO      0         last reported power P_c
-0x040      STATUS            RO      0         bit 0 pulse built, bit 1 update running,
-                                               [15:8] loaded carriers
+0x040      STATUS            RO      0         bit 0 pulse built, bit 1 update running
+                                               (set at ``e + 2``, clear at ``a(F) + 2``
+                                               or ``e + 180``), [15:8] loaded carriers
 0x041      UPDATES           RO      0         [15:0] updates since reset
 0x042      SKIPPED           RO      0         [15:0] closing reports skipped
 0x044+i    DROPPED_i         RO      0         [15:0] peaks dropped by iteration i
 0x048+i    SAT_COMB_i        RO      0         [15:0] saturated combiner outputs
-0x04C      SAT_BUILD         RO      0         [15:0] saturated builder taps
+0x04C      SAT_BUILD         RO      0         [15:0] builder taps with I or Q saturated
 0x04D      OVERRUN           RO      0         [15:0] samples ignored for arriving too soon
 0x04E      BAD_WORDS         RO      0         [15:0] packet words with an unknown opcode
 =========  ================  ======  ========  ===========================================
 
-Counters stop at 0xFFFF. A register write takes effect at the edge after the
-word is executed, and a read returns the value at the edge at which it is
-executed.
+Counters stop at 0xFFFF. A ``WMIN_c`` above ``WMAX_c`` clamps the weight to
+``WMAX_c``. A register write takes effect at the edge at which
+the word is executed, and a read returns the value held in the cycle before
+the edge at which it is executed.
 
 Requests that meet
 ------------------

@@ -214,9 +214,10 @@ writable. After reset the active region is 0, the writable region is 1, no
 region is committed, and the carrier is not loaded.
 
 - ``PULSE_WRITE`` writes tap ``k`` of the writable region. A write to tap 0
-  also keeps its I part as the writable region's center tap.
+  also keeps its I part as that region's center tap, so every region's kept
+  center tap matches its tap 0.
 - ``PULSE_COMMIT`` makes the writable region the committed one, together with
-  the energy ``E`` of the packet and the kept center tap. The new writable
+  the energy ``E`` of the packet and the region's center tap. The new writable
   region is the one that is neither active nor committed. A second commit
   before the next close replaces the first, and the region that was committed
   becomes writable again.
@@ -256,15 +257,18 @@ closing word accepted at edge ``e`` closes when ``a(f) <= e``, and to the next
 one otherwise. The accumulators have two sets, which swap with every close
 that starts an update. Because ``g(b, c)`` changes only when bank ``b`` is
 rebuilt, which happens at most once an interval and never while ``b`` is
-active, the block keeps the exact sum of ``csq`` for each bank and forms
-``err_c = S_0 * g(0, c) + S_1 * g(1, c)`` at the update. The result is equal
-bit for bit.
+active, the block keeps the sum of ``csq`` for each bank (48 bits, which
+saturate only after more than 2^30 peaks) and forms
+``err_c = S_0 * g(0, c) + S_1 * g(1, c)`` (67 bits) at the update. The result
+is equal bit for bit.
 
 Update
 ^^^^^^
 
 An update runs from the closing word to the swap, or, when it builds nothing,
-to edge ``e + UPDATE_HOLD_LAST``. A closing word accepted
+to edge ``e + UPDATE_HOLD_LAST``. The closing word is executed at edge
+``e + 2``, and a closing word executed while an update runs is skipped, so a
+close accepted at the swap frame's own edge ``a(F)`` is skipped too. A closing word accepted
 during an update is skipped and counted in ``SKIPPED``. A skipped close does
 not rotate regions and does not swap the accumulator sets. It clears the
 collecting set and discards the peaks that belonged to the interval it
@@ -291,7 +295,10 @@ For a close that starts an update, in order:
 6. Error gains for the staged bank:
    ``w2_c = rnd(w_c^2, 16)`` (u2.14) and
    ``g(staged, c) = sat_u(rnd(w2_c * E_c, 12), 18)`` (u8.10).
-7. Build of the staged bank (64 taps), then the status packet.
+7. Build of the staged bank (64 taps, tap ``k`` read at edge ``e + 84 + k``
+   and written at ``e + 90 + k``), then the status packet, whose word ``j``
+   enters the output queue at edge ``e + 160 + 2j``, whether the update built
+   or not.
 8. Swap: the staged bank becomes active in the first frame ``F`` with
    ``a(F) >= e + SWAP_CYCLES``. From frame ``F`` on, every slot of every
    iteration reads the new bank for its remaining taps, so the old bank is
@@ -359,7 +366,11 @@ With two iterations ``D = 158``. A sample accepted at edge ``a(n)`` leaves at
 edge ``a(n + 158) + 1``, and ``out_valid`` is seen high at edge
 ``a(n + 158) + 2``. At the peak rate that is 318 cycles, or 159 sample periods
 (79.5 an iteration). The loop at the sustained cadence is at most
-``200 + 3 + 3 * 83 + 2 = 454`` cycles.
+``200 + 3 + 3 * 83 + 2 = 454`` cycles. With three iterations the same
+constants give ``200 + 3 + 3 * 162 + 2 = 691`` cycles, over the 640 allowed,
+so ``ITERATIONS = 3`` would need shorter iterations or an earlier swap. An
+input gap across a swap lengthens the loop by the gap, because the frames
+that carry the new pulse to the output wait for samples.
 
 Clocking, reset and test
 ------------------------
