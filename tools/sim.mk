@@ -1,0 +1,123 @@
+# Simulation targets: the testbench in Verilator and in Poppy, and the
+# four-state reset check. Included by the top-level Makefile, run from the root.
+
+SIM_BUILD ?= build/bench
+SIM_JOBS ?= 8
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1) 2>/dev/null)
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(call design_field,files)
+endif
+ifeq ($(origin RTL_INCLUDES),undefined)
+RTL_INCLUDES := $(call design_field,inc)
+endif
+TOP_FILE ?= rtl/buyo_cfr.sv
+
+# Models of the kit's clock-gate cell and of the SRAM macro
+FLOW_HOME ?= /opt/orfs/flow
+SIM_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+              tb/models/fakeram7_256x32.sv
+
+BENCH_TOP := buyo_cfr_tb
+BENCH_FILES := tb/buyo_cfr_tb.sv
+BENCH_RUNS := workload peak_rate reset_mid sparse_close slots_full saturation commit_seq \
+              close_169 dense_close backpressure bringup random
+PERIOD_NS := 0.709
+
+VERILATOR_DIR := $(SIM_BUILD)/verilator
+POPPY_DIR := $(SIM_BUILD)/poppy
+XPROP_DIR := $(SIM_BUILD)/xprop
+
+.PHONY: bench bench-poppy xprop xprop-demo sim-force
+sim-force:
+
+# One run into $(1).log, with its verdict and wall time in $(1).time. The
+# verdict is the last line that the simulator did not print itself.
+define bench_run
+	@start=$$(date +%s%N); $(2) > $(1).log 2>&1; end=$$(date +%s%N); \
+	verdict=$$(grep -v '^- ' $(1).log | tail -n 1); \
+	printf '%-14s %-12s %8d ms\n' $(notdir $(1)) "$$verdict" $$(( (end - start) / 1000000 )) | tee $(1).time
+endef
+
+# Summary of the runs in $(1), failing unless every one passed
+define bench_summary
+	@cat $(addprefix $(1)/,$(addsuffix .time,$(BENCH_RUNS))) \
+	  | awk '{ total += $$(NF - 1) } $$2 != "BENCH" || $$3 != "PASS" { failed++ } \
+	         END { printf "%d runs, %d failed, %.1f s\n", NR, failed, total / 1000; exit failed > 0 }'
+endef
+
+# Verilator, with the options that sign-off builds the bench with
+$(VERILATOR_DIR)/bench: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	mkdir -p $(VERILATOR_DIR)
+	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal \
+	  -j $(SIM_JOBS) $(addprefix -I,$(RTL_INCLUDES)) \
+	  --top-module $(BENCH_TOP) -Mdir $(VERILATOR_DIR) -o bench $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	  > $(VERILATOR_DIR)/build.log 2>&1 || { tail -n 20 $(VERILATOR_DIR)/build.log; exit 1; }
+
+$(VERILATOR_DIR)/%.run: $(VERILATOR_DIR)/bench sim-force
+	$(call bench_run,$(VERILATOR_DIR)/$*,$(VERILATOR_DIR)/bench +test=$* +period_ns=$(PERIOD_NS))
+
+bench: $(addprefix $(VERILATOR_DIR)/,$(addsuffix .run,$(BENCH_RUNS)))
+	$(call bench_summary,$(VERILATOR_DIR))
+
+# Poppy, in four states
+$(POPPY_DIR)/%.run: $(RTL_FILES) $(BENCH_FILES) sim-force
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(POPPY_DIR)
+	$(call bench_run,$(POPPY_DIR)/$*,poppy sim -nospecify $(addprefix -I,$(RTL_INCLUDES)) $(SIM_MODELS) $(RTL_FILES) \
+	  $(BENCH_FILES) --top $(BENCH_TOP) --cache $(POPPY_DIR)/cache +test=$* +period_ns=$(PERIOD_NS))
+
+bench-poppy: $(addprefix $(POPPY_DIR)/,$(addsuffix .run,$(BENCH_RUNS)))
+	$(call bench_summary,$(POPPY_DIR))
+
+# Four-state reset check. Poppy exits 1 on the check's errors.
+xprop_run = poppy sim -nospecify $(addprefix -I,$(RTL_INCLUDES)) $(SIM_MODELS) $(1) tb/xprop_tb.sv \
+  --top xprop_tb > $(2) 2>&1
+
+xprop:
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(XPROP_DIR)
+	@$(call xprop_run,$(RTL_FILES),$(XPROP_DIR)/xprop.log); status=$$?; tail -n 3 $(XPROP_DIR)/xprop.log; \
+	  test $$status -eq 0 && tail -n 1 $(XPROP_DIR)/xprop.log | grep -qx 'XPROP PASS'
+
+# The same check on a copy of the top whose out_valid is left undriven. The
+# copy is renamed and wrapped, so this works whatever the top's code. The
+# target passes only when the check fails.
+define XPROP_BROKEN_TOP
+module buyo_cfr (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [15:0] in_i,
+  input  logic [15:0] in_q,
+  output logic        out_valid,
+  output logic [15:0] out_i,
+  output logic [15:0] out_q,
+  input  logic        pkt_in_valid,
+  output logic        pkt_in_ready,
+  input  logic [63:0] pkt_in_data,
+  input  logic        pkt_in_last,
+  output logic        pkt_out_valid,
+  input  logic        pkt_out_ready,
+  output logic [63:0] pkt_out_data,
+  output logic        pkt_out_last,
+  input  logic        scan_en,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out
+);
+  buyo_cfr_copy copy (.*, .out_valid());
+endmodule
+endef
+export XPROP_BROKEN_TOP
+
+xprop-demo:
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(XPROP_DIR)/demo
+	sed -E 's/\bmodule(\s+)buyo_cfr\b/module\1buyo_cfr_copy/' $(TOP_FILE) > $(XPROP_DIR)/demo/buyo_cfr_copy.sv
+	printf '%s\n' "$$XPROP_BROKEN_TOP" > $(XPROP_DIR)/demo/buyo_cfr.sv
+	@if $(call xprop_run,$(filter-out $(TOP_FILE),$(RTL_FILES)) $(XPROP_DIR)/demo/buyo_cfr_copy.sv \
+	      $(XPROP_DIR)/demo/buyo_cfr.sv,$(XPROP_DIR)/demo.log); then \
+	  echo "xprop-demo: the check passed a top with out_valid undriven"; exit 1; \
+	fi; \
+	grep -m 2 -A 1 'ERROR' $(XPROP_DIR)/demo.log; \
+	grep -q 'XPROP FAIL' $(XPROP_DIR)/demo.log && echo "xprop-demo: the check failed on the broken top, as it must"
