@@ -6,13 +6,15 @@ Every sample whose magnitude exceeds a threshold and is a local maximum gets a
 cancellation pulse, scaled by its excess over the threshold, subtracted around
 it. The pulse is a weighted sum of up to eight per-carrier pulses, and the
 weights adapt so that each carrier takes the distortion its modulation can
-bear. Two iterations run in series, because the first one's pulses leave
-smaller peaks behind.
+bear. Iterations can run in series, because each one's pulses leave smaller
+peaks behind.
 
 The block is one flat level, ``buyo_cfr``, in ASAP7 at 1.41 GHz (709 ps). It
 has one clock, ``clk``, one reset, ``rst_n``, and two modes, ``func`` and
 ``shift``. The number of iterations is ``ITERATIONS`` in ``cfr_pkg`` (2, with 1
-to 3 accepted). Ports, packets and registers are given in the interface
+to 3 accepted). The first full-size synthesis set it to 1, which comes
+nearest the planned 80,000 placed cells (run record on the first synthesis).
+Ports, packets and registers are given in the interface
 specification (``doc/interface.rst``). This document gives the function, the
 timing of every observable event, and the physical plan.
 
@@ -362,11 +364,11 @@ Name                          Value  Meaning
 ``UPDATE_HOLD_LAST``          180    last edge after the closing word with no transfer
 ============================  =====  ==================================================
 
-With two iterations ``D = 158``. A sample accepted at edge ``a(n)`` leaves at
-edge ``a(n + 158) + 1``, and ``out_valid`` is seen high at edge
-``a(n + 158) + 2``. At the peak rate that is 318 cycles, or 159 sample periods
-(79.5 an iteration). The loop at the sustained cadence is at most
-``200 + 3 + 3 * 83 + 2 = 454`` cycles. With three iterations the same
+With one iteration ``D = 79``. A sample accepted at edge ``a(n)`` leaves at
+edge ``a(n + 79) + 1``, and ``out_valid`` is seen high at edge
+``a(n + 79) + 2``. At the peak rate that is 160 cycles, or 80 sample periods.
+The loop at the sustained cadence is at most ``200 + 3 + 3 * 4 + 2 = 217``
+cycles. Two iterations would give 159 periods and 454 cycles. With three the same
 constants give ``200 + 3 + 3 * 162 + 2 = 691`` cycles, over the 640 allowed,
 so ``ITERATIONS = 3`` would need shorter iterations or an earlier swap. An
 input gap across a swap lengthens the loop by the gap, because the frames
@@ -413,12 +415,13 @@ Sample data runs west to east and pulse data north to south:
             | alloc 0  | comb 0 | (region)   |           |             |
      south  | [delay line 0]    | clk, rst_n, scan        | [delay 1]   |
 
-The core is the synthesized cell area, with scan flip-flops, plus the ten
-SRAMs (351 um2 each), at 58% utilization, in a 1.6:1 outline with the long
+The core is the synthesized cell area, with scan flip-flops, plus the SRAMs
+(eight pulse SRAMs and one delay line an iteration, 351 um2 each), at 58% utilization, in a 1.6:1 outline with the long
 side east-west. The eight pulse SRAMs sit flush with the north core edge, and
-the two delay-line SRAMs flush with the south edge at the ends of their
-iterations. The register file and its read-port logic lie in an exclusive
-region under a third of the core between the two iterations' lanes, at about
+the delay-line SRAMs flush with the south edge under their iterations. The
+register file and its read-port logic lie in an exclusive region under a third
+of the core beside the lanes (between two iterations' lanes when there are
+two), at about
 50% utilization inside, and the clock and repair buffers that drive its pins
 join the region before each legalization.
 

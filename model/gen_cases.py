@@ -2,6 +2,7 @@
 # Generated cases of the testbench: writes tests/cases/<run>/ from the reference model
 
 import argparse
+import re
 import math
 import os
 import random
@@ -867,14 +868,28 @@ RUNS = {
 }
 
 
+def package_iterations():
+    """ITERATIONS as the RTL package sets it, so the cases follow the chosen size."""
+    path = os.path.join(REPOSITORY, "rtl", "cfr_pkg.sv")
+    with open(path) as source:
+        for line in source:
+            found = re.search(r"\bITERATIONS\s*=\s*(\d+)\s*;", line)
+            if found:
+                return int(found.group(1))
+    raise SystemExit(f"{path}: no ITERATIONS setting found")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
-    parser.add_argument("--iterations", type=int, default=2)
+    parser.add_argument("--iterations", type=int, default=None,
+                        help="default: ITERATIONS of the RTL package")
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     parser.add_argument("--readings", action="store_true",
                         help="also show which runs depend on the readings chosen for the specification")
     args = parser.parse_args()
+    if args.iterations is None:
+        args.iterations = package_iterations()
 
     total = 0
     failed = False

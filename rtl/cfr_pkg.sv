@@ -2,7 +2,7 @@
 package cfr_pkg;
 
   // Sizing parameter, 1 to 3
-  localparam int ITERATIONS = 2;
+  localparam int ITERATIONS = 1;
 
   // Frame timing, in sample frames
   localparam int HALF_PULSE = 63;
