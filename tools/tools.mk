@@ -1,0 +1,36 @@
+# Command lines of the synthesis and layout tools. flow/flow.mk holds the
+# stages and runs these through the variables below.
+
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE = /usr/local/bin/laypnr
+
+# Thread counts are fixed so that runs repeat: 8 for placement and routing,
+# 4 for side runs.
+FLOW_THREADS = 8
+SIDE_THREADS = 4
+
+# Synthesis at SS with LVT alone; the layout's repairs take SLVT where a path
+# needs it (runs/placement_thresholds.rst).
+SYNTH_VT ?= LVT
+SYNTH_SDC = constraints/flow.sdc
+
+$(SYNTH_DIR)/buyo_cfr.v: $(FLOW_STAMPS)/synth.sha
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) buyo_cfr $(SYNTH_SDC) "$(SYNTH_VT)" $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-04[0-6]" $(SYNTH_DIR)/synth.log | cut -c1-300
+
+# OpenROAD-flow-scripts with the layout tool in place of openroad
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  FLOW_BUILD=$(abspath $(BUILD_DIR)) WORK_HOME=$(abspath $(FLOW_DIR)) OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
+
+# The layout tool on a script of its own, for reports on a saved stage
+PNR_SCRIPT = $(PNR_EXE) -threads $(SIDE_THREADS) -exit
+
+# What decides a stage's result beyond the flow's own files: the synthesis
+# script, and the command lines themselves
+SYNTH_TOOL_FILES = tools/synth.tcl
+SYNTH_SETTINGS = gatesyn $(SYNTH_VT)
+FLOW_SETTINGS = $(ORFS_MAKE)
