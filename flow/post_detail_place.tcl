@@ -1,0 +1,2 @@
+# End of placement: the placed DEF
+write_def $::env(RESULTS_DIR)/3_place.def

@@ -1,0 +1,4 @@
+# Before legalization: buffers that drive the fence join it
+source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] region.tcl]
+join_region_drivers $::plan_region_name

@@ -1,0 +1,24 @@
+# Routing tracks of the platform, but on M7 every third track from the die's
+# west edge, starting with the first, is left to the SoC's buses: the two
+# tracks between them form grids of their own at three times the pitch.
+set m7_pitch 0.064
+set m7_first 0.016
+set m7_period [expr {3 * $m7_pitch}]
+
+make_tracks Pad -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+make_tracks M7 -x_offset [expr {$m7_first + $m7_pitch}] -x_pitch $m7_period \
+  -y_offset 0.016 -y_pitch 0.064
+make_tracks M7 -x_offset [expr {$m7_first + 2 * $m7_pitch}] -x_pitch $m7_period \
+  -y_offset 0.016 -y_pitch 0.064
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+}
+
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036

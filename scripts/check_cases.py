@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Run the project's checks on their bad cases in tests/cases/checks/.
+
+Each run must exit with 1 and print the lines that name what is wrong. A
+check that passes a bad case, or fails for another reason, fails this script.
+"""
+
+import subprocess
+import sys
+
+CASES = "tests/cases/checks"
+MISSING = "tests/cases/checks/no_such_file"
+
+RUNS = [
+    ("floorplan check on a bad layout",
+     ["scripts/check_floorplan.py", "--def", f"{CASES}/floorplan_bad.def",
+      "--netlist", f"{CASES}/floorplan_bad.v", "--config", f"{CASES}/floorplan_bad.mk"],
+     ["outline ratio                FAIL", "reserved M7 track grid       FAIL",
+      "reserved M7 tracks empty     FAIL", "pin edges                    FAIL",
+      "routing layers               FAIL", "macro count                  FAIL",
+      "scan swap                    FAIL", "scan chains                  FAIL",
+      "register-file fence          FAIL", "start utilization            FAIL"]),
+    ("floorplan check without its layout",
+     ["scripts/check_floorplan.py", "--def", MISSING, "--netlist", f"{CASES}/floorplan_bad.v",
+      "--config", f"{CASES}/floorplan_bad.mk"],
+     ["floorplan check: FAIL, can't read"]),
+    ("SLVT share over 25%",
+     ["scripts/check_slvt.py", f"{CASES}/slvt_bad.v"],
+     ["SLVT share: FAIL, 2 of 4 cells (50.0%"]),
+    ("SLVT share without its netlist",
+     ["scripts/check_slvt.py", MISSING],
+     ["SLVT share: FAIL, can't read"]),
+    ("cell count over the ceiling",
+     ["scripts/cell_count.py", f"{CASES}/cells_bad.v", "--ceiling", "3"],
+     ["cell count: FAIL, 4 cells is above 3"]),
+    ("cell count without its netlist",
+     ["scripts/cell_count.py", MISSING],
+     ["cell count: FAIL, no netlist"]),
+]
+
+
+def main():
+    failed = 0
+    for title, command, expected in RUNS:
+        run = subprocess.run([sys.executable] + command, capture_output=True, text=True)
+        output = run.stdout + run.stderr
+        missing = [line for line in expected if line not in output]
+        good = run.returncode == 1 and not missing
+        failed += not good
+        print(f"{'detected' if good else 'MISSED':9} {title} (exit {run.returncode})")
+        for line in missing:
+            print(f"          expected: {line}")
+    print(f"{len(RUNS) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
