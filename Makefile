@@ -1,0 +1,35 @@
+# Buyo-CFR: model, bench, layout and sign-off, run from the repository root.
+# `make test` is what CI runs. Tool command lines are in tools/.
+
+.DEFAULT_GOAL := help
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG = signoff/buyo_cfr.toml
+SIGNOFF_OUT = build/signoff
+
+include flow/flow.mk
+include model/model.mk
+include tools/sim.mk
+
+.PHONY: help test function early signoff
+
+help:
+	@echo "make test        what CI runs: model tests, bench, function sign-off, flow, checks, early sign-off"
+	@echo "make function    sign-off of lock, design, bench, coverage and mutants"
+	@echo "make synth | floorplan | place | checks | place-picture"
+	@echo "make early       sign-off's early checks on the placed design"
+	@echo "make signoff     the whole sign-off from a clean checkout (outside CI)"
+
+# Sign-off of the function. A miss listed in signoff/pending leaves the
+# verdict open, which passes here; anything else fails.
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+test: model-test check-cases bench xprop xprop-demo function place checks early
+
+signoff: checks
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
