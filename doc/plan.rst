@@ -298,7 +298,7 @@ For a close that starts an update, in order:
    ``w2_c = rnd(w_c^2, 16)`` (u2.14) and
    ``g(staged, c) = sat_u(rnd(w2_c * E_c, 12), 18)`` (u8.10).
 7. Build of the staged bank (64 taps, tap ``k`` read at edge ``e + 84 + k``
-   and written at ``e + 90 + k``), then the status packet, whose word ``j``
+   and written at ``e + 92 + k``), then the status packet, whose word ``j``
    enters the output queue at edge ``e + 160 + 2j``, whether the update built
    or not.
 8. Swap: the staged bank becomes active in the first frame ``F`` with

@@ -3,7 +3,10 @@
 // begins. The update then runs a fixed schedule, counted in edges after the
 // closing word, on one shared multiplier: errors and limits, weight step,
 // center-tap sum, reciprocal with one Newton step, normalization, and after
-// the build the status errors and the staged bank's error gains.
+// the build the status errors and the staged bank's error gains. Each
+// operation is decoded two edges ahead, so that its per-carrier operands are
+// fetched through one-hot selects and the multiplier loads them through a
+// plain AND-OR.
 module cfr_adapter
   import cfr_pkg::*;
 (
@@ -61,6 +64,7 @@ module cfr_adapter
   localparam int EDGE_REPORT = 156;
   localparam int EDGE_STATUS = 159;
   localparam int EDGE_GAIN = 172;
+  localparam int GAIN_HALF = 9;
   localparam int EDGE_HOLD_SET = UPDATE_HOLD_FIRST - 2;
   localparam int EDGE_HOLD_CLEAR = UPDATE_HOLD_LAST - 1;
   localparam int EDGE_END = UPDATE_HOLD_LAST;
@@ -117,9 +121,15 @@ module cfr_adapter
   logic [15:0] step;
   logic [15:0] low;
   logic [15:0] high;
+  logic [17:0] raise_sum;
+  logic [17:0] lower_sum;
+  logic [15:0] low_held;
+  logic [15:0] high_held;
   logic [15:0] raise;
   logic [15:0] lower;
-  logic step_down;
+  logic exceeded;
+  logic center_add;
+  logic center_first;
   logic signed [35:0] center_sum;
   logic [5:0] center_msb;
   logic [5:0] center_msb_next;
@@ -140,13 +150,50 @@ module cfr_adapter
   operation_t decode;
   logic [2:0] decode_carrier;
   logic [3:0] decode_offset;
+  logic gain_half;
+  logic [3:0] gain_step;
+  logic [7:0] decode_onehot;
+  operation_t plan;
+  logic [2:0] plan_carrier;
+  logic [7:0] lookup_gain [2];
+  logic [7:0] lookup_evm2;
+  logic [7:0] lookup_next_weight;
+  logic [7:0] lookup_weight;
+  logic [7:0] lookup_power;
+  logic [7:0] lookup_center;
+  logic [7:0] lookup_energy;
+  logic [17:0] pick_gain;
+  logic [15:0] pick_evm2;
+  logic [15:0] pick_next_weight;
+  logic [15:0] pick_weight;
+  logic [31:0] pick_power;
+  logic [15:0] pick_center;
+  logic [15:0] pick_energy;
+  logic [17:0] fetched_gain;
+  logic [15:0] fetched_evm2;
+  logic [15:0] fetched_next_weight;
+  logic [15:0] fetched_weight;
+  logic [31:0] fetched_power;
+  logic [15:0] fetched_center;
+  logic [15:0] fetched_energy;
+  logic select_gain;
+  logic select_evm2;
+  logic select_next_weight;
+  logic select_weight;
+  logic select_power;
+  logic select_center;
+  logic select_energy;
+  logic [1:0] select_closed;
+  logic select_newton_first;
+  logic select_newton_second;
+  logic select_reciprocal;
+  logic select_square;
   operation_t issue;
   logic [2:0] issue_carrier;
   logic signed [18:0] operand_a;
   logic signed [48:0] operand_b;
-  logic signed [18:0] multiply_a;
-  logic signed [48:0] multiply_b;
   logic signed [65:0] product;
+  logic [36:0] product_low;
   operation_t tag_kind [5];
   logic [2:0] tag_carrier [5];
   operation_t result_kind;
@@ -170,14 +217,21 @@ module cfr_adapter
     end
   end
 
-  // Edge counter of the update
+  // Edge counter of the update, and a copy two edges ahead for the decode
   always_ff @(posedge clk) begin
     if (rst) begin
       update_edge <= 8'(EDGE_IDLE);
+      decode_edge <= 8'(EDGE_IDLE);
     end else if (update_start) begin
       update_edge <= 8'd3;
-    end else if (update_edge != 8'(EDGE_IDLE)) begin
-      update_edge <= update_edge + 8'd1;
+      decode_edge <= 8'd5;
+    end else begin
+      if (update_edge != 8'(EDGE_IDLE)) begin
+        update_edge <= update_edge + 8'd1;
+      end
+      if (decode_edge != 8'(EDGE_IDLE)) begin
+        decode_edge <= decode_edge + 8'd1;
+      end
     end
   end
 
@@ -282,14 +336,16 @@ module cfr_adapter
     end
   end
 
-  // Issue schedule, decoded one edge ahead. The operation issued at edge
-  // e + k is decoded at edge e + k - 1 from decode_edge = k.
-  assign decode_edge = update_edge + 8'd1;
-
+  // Issue schedule. The operation issued at edge e + k is decoded at edge
+  // e + k - 2 from decode_edge = k. A gain takes its weight's square from a
+  // register, so it is issued five edges after the square, four squares at a
+  // time.
   always_comb begin
     decode = OP_NONE;
     decode_carrier = '0;
     decode_offset = '0;
+    gain_half = decode_edge >= 8'(EDGE_GAIN + GAIN_HALF);
+    gain_step = gain_half ? 4'(decode_edge - 8'(EDGE_GAIN + GAIN_HALF)) : 4'(decode_edge - 8'(EDGE_GAIN));
     if (decode_edge >= 8'(EDGE_STEP) && decode_edge < 8'(EDGE_STEP + 24)) begin
       decode_carrier = step_carrier;
       case (step_phase)
@@ -313,23 +369,120 @@ module cfr_adapter
       decode_offset = 4'(decode_edge - 8'(EDGE_REPORT));
       decode = decode_offset[0] ? OP_ERROR_1 : OP_ERROR_0;
       decode_carrier = decode_offset[3:1];
-    end else if (decode_edge >= 8'(EDGE_GAIN) && decode_edge < 8'(EDGE_GAIN + 16) && built) begin
-      decode_offset = 4'(decode_edge - 8'(EDGE_GAIN));
-      decode = decode_offset[2] ? OP_GAIN : OP_SQUARE;
-      decode_carrier = {decode_offset[3], decode_offset[1:0]};
+    end else if (decode_edge >= 8'(EDGE_GAIN) && decode_edge < 8'(EDGE_GAIN + 2 * GAIN_HALF) && built) begin
+      if (gain_step < 4'd4) begin
+        decode = OP_SQUARE;
+        decode_carrier = {gain_half, gain_step[1:0]};
+      end else if (gain_step > 4'd4) begin
+        decode = OP_GAIN;
+        decode_carrier = {gain_half, 2'(gain_step - 4'd5)};
+      end
     end
   end
+
+  assign decode_onehot = 8'd1 << decode_carrier;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      plan <= OP_NONE;
       issue <= OP_NONE;
     end else begin
-      issue <= decode;
+      plan <= decode;
+      issue <= plan;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_carrier <= decode_carrier;
+    plan_carrier <= decode_carrier;
+    issue_carrier <= plan_carrier;
+  end
+
+  // Carrier lookups for the fetch
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_gain[0] <= '0;
+      lookup_gain[1] <= '0;
+      lookup_evm2 <= '0;
+      lookup_next_weight <= '0;
+      lookup_weight <= '0;
+      lookup_power <= '0;
+      lookup_center <= '0;
+      lookup_energy <= '0;
+    end else begin
+      lookup_gain[0] <= decode == OP_ERROR_0 ? decode_onehot : '0;
+      lookup_gain[1] <= decode == OP_ERROR_1 ? decode_onehot : '0;
+      lookup_evm2 <= decode == OP_LIMIT ? decode_onehot : '0;
+      lookup_next_weight <= decode == OP_CENTER || decode == OP_NORMALIZE ? decode_onehot : '0;
+      lookup_weight <= decode == OP_SQUARE ? decode_onehot : '0;
+      lookup_power <= decode == OP_LIMIT ? decode_onehot : '0;
+      lookup_center <= decode == OP_CENTER ? decode_onehot : '0;
+      lookup_energy <= decode == OP_GAIN ? decode_onehot : '0;
+    end
+  end
+
+  // Fetch. Every source here is written at least two edges before its
+  // operation is issued. The closed sums, the Newton terms, the reciprocal
+  // and the square can be written just one edge before, so they skip the
+  // fetch and go straight to the operand AND-OR.
+  always_comb begin
+    pick_gain = '0;
+    pick_evm2 = '0;
+    pick_next_weight = '0;
+    pick_weight = '0;
+    pick_power = '0;
+    pick_center = '0;
+    pick_energy = '0;
+    for (int c = 0; c < 8; c++) begin
+      pick_gain = pick_gain | ({18{lookup_gain[0][c]}} & gain[0][c]) | ({18{lookup_gain[1][c]}} & gain[1][c]);
+      pick_evm2 = pick_evm2 | ({16{lookup_evm2[c]}} & cfg_evm2[c]);
+      pick_next_weight = pick_next_weight | ({16{lookup_next_weight[c]}} & next_weight[c]);
+      pick_weight = pick_weight | ({16{lookup_weight[c]}} & weight[c]);
+      pick_power = pick_power | ({32{lookup_power[c]}} & power[c]);
+      pick_center = pick_center | ({16{lookup_center[c]}} & center_tap[c]);
+      pick_energy = pick_energy | ({16{lookup_energy[c]}} & energy[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetched_gain <= pick_gain;
+    fetched_evm2 <= pick_evm2;
+    fetched_next_weight <= pick_next_weight;
+    fetched_weight <= pick_weight;
+    fetched_power <= pick_power;
+    fetched_center <= pick_center;
+    fetched_energy <= pick_energy;
+  end
+
+  // Operand selects, one per source
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_gain <= 1'b0;
+      select_evm2 <= 1'b0;
+      select_next_weight <= 1'b0;
+      select_weight <= 1'b0;
+      select_power <= 1'b0;
+      select_center <= 1'b0;
+      select_energy <= 1'b0;
+      select_closed <= '0;
+      select_newton_first <= 1'b0;
+      select_newton_second <= 1'b0;
+      select_reciprocal <= 1'b0;
+      select_square <= 1'b0;
+    end else begin
+      select_gain <= plan == OP_ERROR_0 || plan == OP_ERROR_1;
+      select_evm2 <= plan == OP_LIMIT;
+      select_next_weight <= plan == OP_CENTER || plan == OP_NORMALIZE;
+      select_weight <= plan == OP_SQUARE;
+      select_power <= plan == OP_LIMIT;
+      select_center <= plan == OP_CENTER;
+      select_energy <= plan == OP_GAIN;
+      select_closed[0] <= plan == OP_ERROR_0;
+      select_closed[1] <= plan == OP_ERROR_1;
+      select_newton_first <= plan == OP_NEWTON_FIRST;
+      select_newton_second <= plan == OP_NEWTON_SECOND;
+      select_reciprocal <= plan == OP_NORMALIZE;
+      select_square <= plan == OP_GAIN;
+    end
   end
 
   // Step order for each carrier, error of bank 0, error of bank 1 and limit
@@ -345,69 +498,43 @@ module cfr_adapter
     end
   end
 
-  // Operands. A gain takes the square of its weight straight from the
-  // product, four edges after the square was issued.
-  assign square = 16'((product[31:0] + 32'd32768) >> 16);
-
+  // Operands
   always_comb begin
     operand_a = '0;
+    operand_a = operand_a | ({19{select_gain}} & 19'(fetched_gain));
+    operand_a = operand_a | ({19{select_evm2}} & 19'(fetched_evm2));
+    operand_a = operand_a | ({19{select_next_weight}} & 19'(fetched_next_weight));
+    operand_a = operand_a | ({19{select_weight}} & 19'(fetched_weight));
+    operand_a = operand_a | ({19{select_newton_first}} & 19'(estimate));
+    operand_a = operand_a | ({19{select_newton_second}} & 19'(seed));
+    operand_a = operand_a | ({19{select_square}} & 19'(square));
+  end
+
+  always_comb begin
     operand_b = '0;
-    case (issue)
-      OP_ERROR_0: begin
-        operand_a = 19'(gain[0][issue_carrier]);
-        operand_b = 49'(closed_sum[0]);
-      end
-      OP_ERROR_1: begin
-        operand_a = 19'(gain[1][issue_carrier]);
-        operand_b = 49'(closed_sum[1]);
-      end
-      OP_LIMIT: begin
-        operand_a = 19'(cfg_evm2[issue_carrier]);
-        operand_b = 49'(power[issue_carrier]);
-      end
-      OP_CENTER: begin
-        operand_a = 19'(next_weight[issue_carrier]);
-        operand_b = 49'($signed(center_tap[issue_carrier]));
-      end
-      OP_NEWTON_FIRST: begin
-        operand_a = 19'(estimate);
-        operand_b = 49'(seed);
-      end
-      OP_NEWTON_SECOND: begin
-        operand_a = 19'(seed);
-        operand_b = 49'(newton_h);
-      end
-      OP_NORMALIZE: begin
-        operand_a = 19'(next_weight[issue_carrier]);
-        operand_b = 49'(reciprocal);
-      end
-      OP_SQUARE: begin
-        operand_a = 19'(weight[issue_carrier]);
-        operand_b = 49'(weight[issue_carrier]);
-      end
-      OP_GAIN: begin
-        operand_a = 19'(square);
-        operand_b = 49'(energy[issue_carrier]);
-      end
-      default: begin
-      end
-    endcase
+    operand_b = operand_b | ({49{select_closed[0]}} & 49'(closed_sum[0]));
+    operand_b = operand_b | ({49{select_closed[1]}} & 49'(closed_sum[1]));
+    operand_b = operand_b | ({49{select_power}} & 49'(fetched_power));
+    operand_b = operand_b | ({49{select_center}} & 49'($signed(fetched_center)));
+    operand_b = operand_b | ({49{select_weight}} & 49'(fetched_weight));
+    operand_b = operand_b | ({49{select_energy}} & 49'(fetched_energy));
+    operand_b = operand_b | ({49{select_newton_first}} & 49'(seed));
+    operand_b = operand_b | ({49{select_newton_second}} & 49'(newton_h));
+    operand_b = operand_b | ({49{select_reciprocal}} & 49'(reciprocal));
   end
 
-  always_ff @(posedge clk) begin
-    multiply_a <= operand_a;
-    multiply_b <= operand_b;
-  end
-
+  // The multiplier registers the operands at the issue edge.
   cfr_multiplier #(
-    .WIDTH_A (19),
-    .WIDTH_B (49),
-    .WIDTH_P (66)
+    .WIDTH_A   (19),
+    .WIDTH_B   (49),
+    .WIDTH_P   (66),
+    .WIDTH_LOW (37)
   ) u_multiplier (
-    .clk     (clk),
-    .a       (multiply_a),
-    .b       (multiply_b),
-    .product (product)
+    .clk         (clk),
+    .a           (operand_a),
+    .b           (operand_b),
+    .product     (product),
+    .product_low (product_low)
   );
 
   // Tags travel beside the multiplier stages, and stage 3 goes with the product.
@@ -444,16 +571,36 @@ module cfr_adapter
   end
 
   // Weight step. Both candidates are formed while the limit is in the
-  // multiplier. The limit stays below 2^48 - 1, so a clipped error still
-  // compares right.
+  // multiplier, and the compare with the error is registered before the
+  // weight is written, with tag stage 4. The limit stays below 2^48 - 1, so
+  // a clipped error still compares right.
   always_ff @(posedge clk) begin
     present <= weight[tag_carrier[1]];
     step <= cfg_step[tag_carrier[1]];
     low <= cfg_wmin[tag_carrier[1]];
     high <= cfg_wmax[tag_carrier[1]];
-    raise <= clamp(18'(present) + 18'(step), low, high);
-    lower <= clamp(18'(present) - 18'(step), low, high);
+    raise_sum <= 18'(present) + 18'(step);
+    lower_sum <= 18'(present) - 18'(step);
+    low_held <= low;
+    high_held <= high;
+    raise <= clamp(raise_sum, low_held, high_held);
+    lower <= clamp(lower_sum, low_held, high_held);
+    exceeded <= above(error_value, product[47:0]);
   end
+
+  // 48-bit compare as a tree of 12-bit compares, which synthesis would
+  // otherwise build as one long chain
+  function automatic logic above(input logic [47:0] left, input logic [47:0] right);
+    logic [3:0] greater;
+    logic [3:1] equal;
+    for (int k = 0; k < 4; k++) begin
+      greater[k] = left[12*k +: 12] > right[12*k +: 12];
+    end
+    for (int k = 1; k < 4; k++) begin
+      equal[k] = left[12*k +: 12] == right[12*k +: 12];
+    end
+    above = greater[3] || (equal[3] && (greater[2] || (equal[2] && (greater[1] || (equal[1] && greater[0])))));
+  endfunction
 
   function automatic logic [15:0] clamp(input logic [17:0] value, input logic [15:0] bottom, input logic [15:0] top);
     logic signed [17:0] raised;
@@ -461,14 +608,12 @@ module cfr_adapter
     clamp = raised > $signed(18'(top)) ? top : raised[15:0];
   endfunction
 
-  assign step_down = error_value > product[47:0];
-
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      if (result_kind == OP_LIMIT && result_carrier == 3'(c)) begin
+      if (tag_kind[4] == OP_LIMIT && tag_carrier[4] == 3'(c)) begin
         if (!loaded[c]) begin
           next_weight[c] <= '0;
-        end else if (step_down) begin
+        end else if (exceeded) begin
           next_weight[c] <= lower;
         end else begin
           next_weight[c] <= raise;
@@ -479,14 +624,22 @@ module cfr_adapter
     end
   end
 
-  // Center-tap sum
+  // Center-tap sum, with its controls decoded one tag stage early
   always_ff @(posedge clk) begin
-    if (result_kind == OP_CENTER) begin
-      if (result_carrier == 3'd0) begin
-        center_sum <= 36'(product);
-      end else begin
-        center_sum <= center_sum + 36'(product);
-      end
+    if (rst) begin
+      center_add <= 1'b0;
+      center_first <= 1'b0;
+    end else begin
+      center_add <= tag_kind[2] == OP_CENTER;
+      center_first <= tag_kind[2] == OP_CENTER && tag_carrier[2] == 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (center_first) begin
+      center_sum <= product_low[35:0];
+    end else if (center_add) begin
+      center_sum <= center_sum + product_low[35:0];
     end
   end
 
@@ -529,10 +682,10 @@ module cfr_adapter
       estimate <= saturate_18(19'(center_shifted[18:1]) + 19'(center_shifted[0]));
     end
     if (result_kind == OP_NEWTON_FIRST) begin
-      newton_h <= 20'd524288 - 20'((product[35:0] + 36'd32768) >> 16);
+      newton_h <= 20'd524288 - 20'((product_low[35:0] + 36'd32768) >> 16);
     end
     if (result_kind == OP_NEWTON_SECOND) begin
-      reciprocal <= saturate_18(19'((product[36:0] + 37'd131072) >> 18));
+      reciprocal <= saturate_18(19'((product_low[36:0] + 37'd131072) >> 18));
     end
   end
 
@@ -544,13 +697,18 @@ module cfr_adapter
   // 22 - z + 12 = msb(S), so the shift is never negative. The weight is
   // written one edge after its product, with tag stage 4.
   always_ff @(posedge clk) begin
-    normal_value <= {1'b0, product[33:0], 12'd0} + ((47'd1 << center_msb) >> 1);
+    normal_value <= {1'b0, product_low[33:0], 12'd0} + ((47'd1 << center_msb) >> 1);
   end
 
   assign normal_shifted = normal_value >> center_msb;
 
-  // Error gains of the staged bank
-  assign gain_next = 21'((33'(product[31:0]) + 33'd2048) >> 12);
+  // Error gains of the staged bank. The square of the weight is rounded into
+  // a register, where the gain five edges behind the square takes it.
+  always_ff @(posedge clk) begin
+    square <= 16'((product_low[31:0] + 32'd32768) >> 16);
+  end
+
+  assign gain_next = 21'((33'(product_low[31:0]) + 33'd2048) >> 12);
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin

@@ -75,6 +75,7 @@ module cfr_packet_if
   localparam logic [15:0] CHIP_ID = 16'hCF12;
   localparam int QUEUE_DEPTH = 32;
   localparam int READY_LEVEL = 16;
+  localparam int POP_COPIES = 4;
 
   // Port registers
   logic port_valid;
@@ -84,13 +85,32 @@ module cfr_packet_if
   logic port_accepted;
   logic [7:0] port_opcode;
 
+  // Register selects, one-hot
+  logic [15:0] port_address;
+  logic select_ctrl;
+  logic select_threshold;
+  logic select_id;
+  logic [7:0] select_evm2;
+  logic [7:0] select_step;
+  logic [7:0] select_wmin;
+  logic [7:0] select_wmax;
+  logic [7:0] select_weight;
+  logic [7:0] select_power;
+  logic select_status;
+  logic select_updates;
+  logic select_skipped;
+  logic [ITERATIONS-1:0] select_dropped;
+  logic [ITERATIONS-1:0] select_sat_comb;
+  logic select_sat_build;
+  logic select_overrun;
+  logic select_bad_words;
+
   // Decoded command
   logic command_reg_write;
   logic command_reg_read;
   logic command_power;
   logic command_bad;
   logic [55:0] command_data;
-  logic [15:0] command_address;
   logic [2:0] command_carrier;
 
   // Counters and their snapshot at the close
@@ -120,6 +140,9 @@ module cfr_packet_if
   logic queue_filled;
   logic push;
   logic pop;
+  logic [POP_COPIES-1:0] offer_copy;
+  logic [POP_COPIES-1:0] filled_copy;
+  logic [POP_COPIES-1:0] pop_copy;
   logic [64:0] push_word;
   logic [63:0] status_data;
   logic store_valid;
@@ -171,7 +194,35 @@ module cfr_packet_if
     command_data <= port_data[55:0];
   end
 
-  assign command_address = command_data[47:32];
+  // Register selects. The address is decoded as the word moves to
+  // command_data, so that a read at the next edge takes its value through a
+  // plain AND-OR and no compare.
+  assign port_address = port_data[47:32];
+
+  always_ff @(posedge clk) begin
+    select_ctrl <= port_address == 16'h000;
+    select_threshold <= port_address == 16'h001;
+    select_id <= port_address == 16'h002;
+    for (int c = 0; c < 8; c++) begin
+      select_evm2[c] <= port_address == 16'h010 + 16'(c);
+      select_step[c] <= port_address == 16'h018 + 16'(c);
+      select_wmin[c] <= port_address == 16'h020 + 16'(c);
+      select_wmax[c] <= port_address == 16'h028 + 16'(c);
+      select_weight[c] <= port_address == 16'h030 + 16'(c);
+      select_power[c] <= port_address == 16'h038 + 16'(c);
+    end
+    select_status <= port_address == 16'h040;
+    select_updates <= port_address == 16'h041;
+    select_skipped <= port_address == 16'h042;
+    for (int i = 0; i < ITERATIONS; i++) begin
+      select_dropped[i] <= port_address == 16'h044 + 16'(i);
+      select_sat_comb[i] <= port_address == 16'h048 + 16'(i);
+    end
+    select_sat_build <= port_address == 16'h04C;
+    select_overrun <= port_address == 16'h04D;
+    select_bad_words <= port_address == 16'h04E;
+  end
+
   assign command_carrier = command_data[50:48];
   assign pulse_carrier = command_carrier;
   assign pulse_tap = command_data[45:40];
@@ -190,23 +241,23 @@ module cfr_packet_if
         cfg_wmax[c] <= 16'hFFFF;
       end
     end else if (command_reg_write) begin
-      if (command_address == 16'h000) begin
+      if (select_ctrl) begin
         cfg_enable <= command_data[0];
       end
-      if (command_address == 16'h001) begin
+      if (select_threshold) begin
         cfg_threshold <= command_data[15:0];
       end
       for (int c = 0; c < 8; c++) begin
-        if (command_address == 16'h010 + 16'(c)) begin
+        if (select_evm2[c]) begin
           cfg_evm2[c] <= command_data[15:0];
         end
-        if (command_address == 16'h018 + 16'(c)) begin
+        if (select_step[c]) begin
           cfg_step[c] <= command_data[15:0];
         end
-        if (command_address == 16'h020 + 16'(c)) begin
+        if (select_wmin[c]) begin
           cfg_wmin[c] <= command_data[15:0];
         end
-        if (command_address == 16'h028 + 16'(c)) begin
+        if (select_wmax[c]) begin
           cfg_wmax[c] <= command_data[15:0];
         end
       end
@@ -285,49 +336,27 @@ module cfr_packet_if
   // Register reads
   always_comb begin
     read_value = '0;
-    case (command_address[15:3])
-      13'h000: begin
-        case (command_address[2:0])
-          3'd0: read_value = 32'(cfg_enable);
-          3'd1: read_value = 32'(cfg_threshold);
-          3'd2: read_value = {CHIP_ID, 12'd0, 4'(ITERATIONS)};
-          default: read_value = '0;
-        endcase
-      end
-      13'h002: read_value = 32'(cfg_evm2[command_address[2:0]]);
-      13'h003: read_value = 32'(cfg_step[command_address[2:0]]);
-      13'h004: read_value = 32'(cfg_wmin[command_address[2:0]]);
-      13'h005: read_value = 32'(cfg_wmax[command_address[2:0]]);
-      13'h006: read_value = 32'(weight[command_address[2:0]]);
-      13'h007: read_value = carrier_power[command_address[2:0]];
-      13'h008: begin
-        case (command_address[2:0])
-          3'd0: read_value = {16'd0, loaded, 6'd0, update_running, pulse_built};
-          3'd1: read_value = 32'(updates);
-          3'd2: read_value = 32'(skipped);
-          default: read_value = '0;
-        endcase
-        for (int i = 0; i < ITERATIONS; i++) begin
-          if (command_address[2:0] == 3'(4 + i)) begin
-            read_value = 32'(dropped[i]);
-          end
-        end
-      end
-      13'h009: begin
-        case (command_address[2:0])
-          3'd4: read_value = 32'(sat_build);
-          3'd5: read_value = 32'(overrun);
-          3'd6: read_value = 32'(bad_words);
-          default: read_value = '0;
-        endcase
-        for (int i = 0; i < ITERATIONS; i++) begin
-          if (command_address[2:0] == 3'(i)) begin
-            read_value = 32'(sat_comb[i]);
-          end
-        end
-      end
-      default: read_value = '0;
-    endcase
+    read_value = read_value | ({32{select_ctrl}} & 32'(cfg_enable));
+    read_value = read_value | ({32{select_threshold}} & 32'(cfg_threshold));
+    read_value = read_value | ({32{select_id}} & {CHIP_ID, 12'd0, 4'(ITERATIONS)});
+    for (int c = 0; c < 8; c++) begin
+      read_value = read_value | ({32{select_evm2[c]}} & 32'(cfg_evm2[c]));
+      read_value = read_value | ({32{select_step[c]}} & 32'(cfg_step[c]));
+      read_value = read_value | ({32{select_wmin[c]}} & 32'(cfg_wmin[c]));
+      read_value = read_value | ({32{select_wmax[c]}} & 32'(cfg_wmax[c]));
+      read_value = read_value | ({32{select_weight[c]}} & 32'(weight[c]));
+      read_value = read_value | ({32{select_power[c]}} & carrier_power[c]);
+    end
+    read_value = read_value | ({32{select_status}} & {16'd0, loaded, 6'd0, update_running, pulse_built});
+    read_value = read_value | ({32{select_updates}} & 32'(updates));
+    read_value = read_value | ({32{select_skipped}} & 32'(skipped));
+    for (int i = 0; i < ITERATIONS; i++) begin
+      read_value = read_value | ({32{select_dropped[i]}} & 32'(dropped[i]));
+      read_value = read_value | ({32{select_sat_comb[i]}} & 32'(sat_comb[i]));
+    end
+    read_value = read_value | ({32{select_sat_build}} & 32'(sat_build));
+    read_value = read_value | ({32{select_overrun}} & 32'(overrun));
+    read_value = read_value | ({32{select_bad_words}} & 32'(bad_words));
   end
 
   // Interval status words
@@ -416,12 +445,35 @@ module cfr_packet_if
     end
   end
 
+  // Copies of pkt_out_valid and queue_filled give each quarter of the output
+  // register its own pop, so that no register drives all 65 enables.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < POP_COPIES; k++) begin
+      if (rst) begin
+        offer_copy[k] <= 1'b0;
+        filled_copy[k] <= 1'b0;
+      end else begin
+        offer_copy[k] <= pkt_out_valid ? !pkt_out_ready : queue_filled;
+        filled_copy[k] <= queue_count_next != 6'd0;
+      end
+    end
+  end
+
+  assign pop_copy = ~offer_copy & filled_copy;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pkt_out_last <= 1'b0;
       pkt_out_data <= '0;
-    end else if (pop) begin
-      {pkt_out_last, pkt_out_data} <= head_word;
+    end else begin
+      for (int k = 0; k < POP_COPIES; k++) begin
+        if (pop_copy[k]) begin
+          pkt_out_data[16*k +: 16] <= head_word[16*k +: 16];
+        end
+      end
+      if (pop_copy[POP_COPIES-1]) begin
+        pkt_out_last <= head_word[64];
+      end
     end
   end
 
