@@ -42,6 +42,7 @@ module buyo_cfr
   logic [MAGNITUDE_WIDTH-1:0]     threshold_sq;
   logic                           cancel_on;
   logic                           read_bank;
+  logic                           next_bank;
   logic                           active_bank;
   logic                           pulse_built;
   logic                           swap_arm;
@@ -139,6 +140,7 @@ module buyo_cfr
     .threshold_sq  (threshold_sq),
     .cancel_on     (cancel_on),
     .read_bank     (read_bank),
+    .next_bank     (next_bank),
     .sample_i      (stage_i[0]),
     .sample_q      (stage_q[0]),
     .result_valid  (stage_valid[ITERATIONS]),
@@ -181,14 +183,13 @@ module buyo_cfr
 
   cfr_pulse_rf u_rf (
     .clk         (clk),
-    .frame_clk   (frame_clk),
     .rst         (rst),
     .test_enable (scan_en),
     .active_bank (active_bank),
     .rf_wr_en    (rf_wr_en),
     .rf_wr_tap   (rf_wr_tap),
     .rf_wr_data  (rf_wr_data),
-    .read_bank   (read_bank),
+    .next_bank   (next_bank),
     .read_tap    (read_tap),
     .read_word   (read_word)
   );

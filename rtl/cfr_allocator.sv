@@ -19,7 +19,6 @@ module cfr_allocator
   input  logic                                peak,
   input  logic signed [COEF_WIDTH-1:0]        peak_coef_i,
   input  logic signed [COEF_WIDTH-1:0]        peak_coef_q,
-  input  logic [CSQ_WIDTH-1:0]                peak_csq,
 
   // Lanes and their read ports
   output logic [LANES-1:0][TAP_INDEX_WIDTH-1:0] rf_tap,
@@ -30,7 +29,6 @@ module cfr_allocator
 
   // Events, in the cycle after phase B
   output logic                                ev_alloc,
-  output logic [CSQ_WIDTH-1:0]                ev_csq,
   output logic                                ev_bank,
   output logic                                ev_drop
 );
@@ -151,7 +149,6 @@ module cfr_allocator
   end
 
   always_ff @(posedge phase_a_clk) begin
-    ev_csq <= peak_csq;
     ev_bank <= read_bank;
   end
 

@@ -1,7 +1,9 @@
 // Combiner of one iteration. It subtracts the six slot products of a frame
 // from the delayed sample, y = sat_s(rnd((x << 12) - sum(p), 12), 16), at 34
-// bits, and flags a frame in which I or Q saturated. The result register is
-// the next iteration's input, or the source of the output port.
+// bits, and flags a frame in which I or Q saturated. The even slots are added
+// up in phase A and taken from the sample in phase B, the odd slots in phase
+// B and phase A. The result register is loaded in phase B and is the next
+// iteration's input, or the source of the output port.
 module cfr_combiner
   import cfr_pkg::*;
 (
@@ -11,11 +13,9 @@ module cfr_combiner
   input  logic                                   rst,
   input  logic                                   phase_b,
 
-  // Slot products, steady in phase A
-  input  logic [LANES-1:0][PRODUCT_WIDTH-1:0]    even_i,
-  input  logic [LANES-1:0][PRODUCT_WIDTH-1:0]    even_q,
-  input  logic [LANES-1:0][PRODUCT_WIDTH-1:0]    odd_i,
-  input  logic [LANES-1:0][PRODUCT_WIDTH-1:0]    odd_q,
+  // Lane products, even slots steady in phase A and odd slots in phase B
+  input  logic [LANES-1:0][PRODUCT_WIDTH-1:0]    product_i,
+  input  logic [LANES-1:0][PRODUCT_WIDTH-1:0]    product_q,
 
   // Delayed sample, steady in phase B
   input  logic signed [SAMPLE_WIDTH-1:0]         x_i,
@@ -31,28 +31,42 @@ module cfr_combiner
   localparam int PART_WIDTH = PRODUCT_WIDTH + 2;
   localparam int ROUNDED_WIDTH = SUM_WIDTH - 12;
 
-  logic signed [PART_WIDTH-1:0] part_even [2];
-  logic signed [PART_WIDTH-1:0] part_odd [2];
-  logic signed [SUM_WIDTH-1:0]  total [2];
+  logic signed [PART_WIDTH-1:0]    part_even [2];
+  logic signed [PART_WIDTH-1:0]    part_odd [2];
+  logic signed [SUM_WIDTH-1:0]     base [2];
+  logic signed [SUM_WIDTH-1:0]     total [2];
+  logic                            total_valid;
   logic signed [ROUNDED_WIDTH-1:0] rounded [2];
-  logic [1:0]                   clipped;
-  logic signed [SAMPLE_WIDTH-1:0] limited [2];
-  logic                         y_sat;
-  logic                         late_valid;
-  logic                         late_sat;
+  logic [1:0]                      clipped;
+  logic signed [SAMPLE_WIDTH-1:0]  limited [2];
+  logic                            y_sat;
 
-  // Sums of three products each
+  // Even slots
   always_ff @(posedge phase_a_clk) begin
-    part_even[0] <= PART_WIDTH'($signed(even_i[0])) + PART_WIDTH'($signed(even_i[1])) + PART_WIDTH'($signed(even_i[2]));
-    part_even[1] <= PART_WIDTH'($signed(even_q[0])) + PART_WIDTH'($signed(even_q[1])) + PART_WIDTH'($signed(even_q[2]));
-    part_odd[0] <= PART_WIDTH'($signed(odd_i[0])) + PART_WIDTH'($signed(odd_i[1])) + PART_WIDTH'($signed(odd_i[2]));
-    part_odd[1] <= PART_WIDTH'($signed(odd_q[0])) + PART_WIDTH'($signed(odd_q[1])) + PART_WIDTH'($signed(odd_q[2]));
+    part_even[0] <= PART_WIDTH'($signed(product_i[0])) + PART_WIDTH'($signed(product_i[1])) + PART_WIDTH'($signed(product_i[2]));
+    part_even[1] <= PART_WIDTH'($signed(product_q[0])) + PART_WIDTH'($signed(product_q[1])) + PART_WIDTH'($signed(product_q[2]));
   end
 
-  // The sample with the rounding half below it, less both sums
+  // Odd slots, and the sample with the rounding half below it less the even
+  // sum
   always_ff @(posedge phase_b_clk) begin
-    total[0] <= SUM_WIDTH'($signed({x_i, 12'h800})) - SUM_WIDTH'(part_even[0]) - SUM_WIDTH'(part_odd[0]);
-    total[1] <= SUM_WIDTH'($signed({x_q, 12'h800})) - SUM_WIDTH'(part_even[1]) - SUM_WIDTH'(part_odd[1]);
+    part_odd[0] <= PART_WIDTH'($signed(product_i[0])) + PART_WIDTH'($signed(product_i[1])) + PART_WIDTH'($signed(product_i[2]));
+    part_odd[1] <= PART_WIDTH'($signed(product_q[0])) + PART_WIDTH'($signed(product_q[1])) + PART_WIDTH'($signed(product_q[2]));
+    base[0] <= SUM_WIDTH'($signed({x_i, 12'h800})) - SUM_WIDTH'(part_even[0]);
+    base[1] <= SUM_WIDTH'($signed({x_q, 12'h800})) - SUM_WIDTH'(part_even[1]);
+  end
+
+  always_ff @(posedge phase_a_clk) begin
+    total[0] <= base[0] - SUM_WIDTH'(part_odd[0]);
+    total[1] <= base[1] - SUM_WIDTH'(part_odd[1]);
+  end
+
+  always_ff @(posedge phase_a_clk) begin
+    if (rst) begin
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= filled;
+    end
   end
 
   // Saturation to 16 bits
@@ -68,38 +82,28 @@ module cfr_combiner
     end
   end
 
-  always_ff @(posedge phase_a_clk) begin
+  always_ff @(posedge phase_b_clk) begin
     y_i <= limited[0];
     y_q <= limited[1];
   end
 
-  always_ff @(posedge phase_a_clk) begin
+  always_ff @(posedge phase_b_clk) begin
     if (rst) begin
       y_valid <= 1'b0;
       y_sat <= 1'b0;
     end else begin
-      y_valid <= filled;
+      y_valid <= total_valid;
       y_sat <= clipped != '0;
     end
   end
 
   // The saturation counts in the frame in which the next stage takes the
-  // sample, so its flag waits one phase longer than the sample.
-  always_ff @(posedge phase_b_clk) begin
-    if (rst) begin
-      late_valid <= 1'b0;
-      late_sat <= 1'b0;
-    end else begin
-      late_valid <= y_valid;
-      late_sat <= y_sat;
-    end
-  end
-
+  // sample, one frame after the result is loaded.
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_sat <= 1'b0;
     end else begin
-      ev_sat <= phase_b && late_valid && late_sat;
+      ev_sat <= phase_b && y_valid && y_sat;
     end
   end
 

@@ -2,7 +2,8 @@
 // phase B, and the datapath clocks run only in those cycles and in reset. A
 // sample that arrives in phase B is ignored and counted as an overrun. The
 // unit also holds the sample ports and the active bank, which swaps in the
-// first frame accepted at an edge that ends a cycle with swap_arm high.
+// first frame accepted at an edge that ends a cycle with swap_arm high, and
+// tells the register file one cycle ahead which bank a read will use.
 module cfr_frame
   import cfr_pkg::*;
 (
@@ -37,6 +38,7 @@ module cfr_frame
   output logic [MAGNITUDE_WIDTH-1:0]     threshold_sq,
   output logic                           cancel_on,
   output logic                           read_bank,
+  output logic                           next_bank,
 
   // Input of the first iteration, result of the last
   output logic signed [SAMPLE_WIDTH-1:0] sample_i,
@@ -58,10 +60,9 @@ module cfr_frame
   logic                    enable_frame;
   logic                    enable_output;
   logic                    output_clk;
-  logic [15:0]             threshold_high;
-  logic [15:0]             threshold_cross;
-  logic [15:0]             threshold_low [2];
-  logic [31:0]             threshold_upper;
+  logic [15:0]             square_base;
+  logic [19:0]             square_part [4];
+  logic [23:0]             square_pair [2];
 
   // Sample input port
   always_ff @(posedge clk) begin
@@ -136,6 +137,11 @@ module cfr_frame
     end
   end
 
+  // Bank of a read in the next cycle. After phase A that is the bank just
+  // chosen. Otherwise the next cycle, should it be a phase A, swaps if the
+  // arming seen then has not been taken. An idle next cycle reads nothing.
+  assign next_bank = phase_a ? read_bank : active_bank ^ (swap_arm && !(swap_taken && swap_arm_q));
+
   // Cancellation is on from the frame of the first swap
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,15 +153,19 @@ module cfr_frame
 
   assign cancel_on = enable_q && (pulse_built || swap_now);
 
-  // Threshold and its square
+  // Threshold, and its square from four-bit slices. The square starts from
+  // a copy of its own, so that the threshold sent to the detectors is not
+  // loaded by it.
   always_ff @(posedge clk) begin
     threshold <= cfg_threshold;
-    threshold_high <= threshold[15:8] * threshold[15:8];
-    threshold_cross <= threshold[15:8] * threshold[7:0];
-    threshold_low[0] <= threshold[7:0] * threshold[7:0];
-    threshold_upper <= (32'(threshold_high) << 16) + (32'(threshold_cross) << 9);
-    threshold_low[1] <= threshold_low[0];
-    threshold_sq <= threshold_upper + 32'(threshold_low[1]);
+    square_base <= cfg_threshold;
+    for (int k = 0; k < 4; k++) begin
+      square_part[k] <= square_base * square_base[4*k +: 4];
+    end
+    for (int k = 0; k < 2; k++) begin
+      square_pair[k] <= 24'(square_part[2*k]) + (24'(square_part[2*k+1]) << 4);
+    end
+    threshold_sq <= 32'(square_pair[0]) + (32'(square_pair[1]) << 8);
   end
 
   // Sample output port

@@ -26,7 +26,7 @@ module cfr_iteration
   input  logic signed [SAMPLE_WIDTH-1:0]         x_i,
   input  logic signed [SAMPLE_WIDTH-1:0]         x_q,
 
-  // Result out, from a phase A register
+  // Result out, from a phase B register
   output logic                                   y_valid,
   output logic signed [SAMPLE_WIDTH-1:0]         y_i,
   output logic signed [SAMPLE_WIDTH-1:0]         y_q,
@@ -50,16 +50,13 @@ module cfr_iteration
   logic                           peak;
   logic [COEF_WIDTH-1:0]          peak_coef_i;
   logic [COEF_WIDTH-1:0]          peak_coef_q;
-  logic [CSQ_WIDTH-1:0]           peak_csq;
 
   logic [LANES-1:0][COEF_WIDTH-1:0]     lane_coef_i;
   logic [LANES-1:0][COEF_WIDTH-1:0]     lane_coef_q;
   logic [LANES-1:0]                     lane_conj;
   logic [LANES-1:0]                     lane_busy;
-  logic [LANES-1:0][PRODUCT_WIDTH-1:0]  even_i;
-  logic [LANES-1:0][PRODUCT_WIDTH-1:0]  even_q;
-  logic [LANES-1:0][PRODUCT_WIDTH-1:0]  odd_i;
-  logic [LANES-1:0][PRODUCT_WIDTH-1:0]  odd_q;
+  logic [LANES-1:0][PRODUCT_WIDTH-1:0]  product_i;
+  logic [LANES-1:0][PRODUCT_WIDTH-1:0]  product_q;
 
   logic signed [SAMPLE_WIDTH-1:0] delayed_i;
   logic signed [SAMPLE_WIDTH-1:0] delayed_q;
@@ -91,7 +88,7 @@ module cfr_iteration
     .peak         (peak),
     .coef_i       (peak_coef_i),
     .coef_q       (peak_coef_q),
-    .csq          (peak_csq)
+    .csq          (ev_csq)
   );
 
   cfr_allocator u_allocator (
@@ -105,31 +102,26 @@ module cfr_iteration
     .peak        (peak),
     .peak_coef_i (peak_coef_i),
     .peak_coef_q (peak_coef_q),
-    .peak_csq    (peak_csq),
     .rf_tap      (rf_tap),
     .lane_coef_i (lane_coef_i),
     .lane_coef_q (lane_coef_q),
     .lane_conj   (lane_conj),
     .lane_busy   (lane_busy),
     .ev_alloc    (ev_alloc),
-    .ev_csq      (ev_csq),
     .ev_bank     (ev_bank),
     .ev_drop     (ev_drop)
   );
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     cfr_lane u_lane (
-      .frame_clk   (frame_clk),
-      .phase_b_clk (phase_b_clk),
-      .rf_word     (rf_word[l]),
-      .coef_i      (lane_coef_i[l]),
-      .coef_q      (lane_coef_q[l]),
-      .conj        (lane_conj[l]),
-      .busy        (lane_busy[l]),
-      .even_i      (even_i[l]),
-      .even_q      (even_q[l]),
-      .odd_i       (odd_i[l]),
-      .odd_q       (odd_q[l])
+      .frame_clk (frame_clk),
+      .rf_word   (rf_word[l]),
+      .coef_i    (lane_coef_i[l]),
+      .coef_q    (lane_coef_q[l]),
+      .conj      (lane_conj[l]),
+      .busy      (lane_busy[l]),
+      .product_i (product_i[l]),
+      .product_q (product_q[l])
     );
   end
 
@@ -156,10 +148,8 @@ module cfr_iteration
     .phase_b_clk (phase_b_clk),
     .rst         (rst),
     .phase_b     (phase_b),
-    .even_i      (even_i),
-    .even_q      (even_q),
-    .odd_i       (odd_i),
-    .odd_q       (odd_q),
+    .product_i   (product_i),
+    .product_q   (product_q),
     .x_i         (delayed_i),
     .x_q         (delayed_q),
     .filled      (filled),

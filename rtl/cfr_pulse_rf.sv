@@ -1,14 +1,13 @@
 // Register file of the composite pulse, with two banks of 64 words {I, Q},
 // s2.10 each. The builder writes the staged bank, one word a cycle, through one
-// clock gate per word. Every read port keeps the tap it reads next as a
-// registered one-hot select, loaded one frame phase ahead, so a read cycle
-// holds only the AND-OR tree of each bank and the choice of the bank. The bank
-// comes last because a swap is known only in the phase A of its own frame.
+// clock gate per word. Every read port keeps the word it reads next as a
+// registered one-hot select over both banks, loaded at every edge for the
+// cycle after it, so a read cycle holds only one AND-OR tree. A select bit
+// drives the 24 bits of one word.
 module cfr_pulse_rf
   import cfr_pkg::*;
 (
   input  logic                                       clk,
-  input  logic                                       frame_clk,
   input  logic                                       rst,
   input  logic                                       test_enable,
 
@@ -18,8 +17,8 @@ module cfr_pulse_rf
   input  logic [TAP_INDEX_WIDTH-1:0]                 rf_wr_tap,
   input  logic [WORD_WIDTH-1:0]                      rf_wr_data,
 
-  // Read ports, three for each iteration
-  input  logic                                       read_bank,
+  // Read ports, three for each iteration, and the bank of the next cycle
+  input  logic                                       next_bank,
   input  logic [READ_PORTS-1:0][TAP_INDEX_WIDTH-1:0] read_tap,
   output logic [READ_PORTS-1:0][WORD_WIDTH-1:0]      read_word
 );
@@ -52,23 +51,24 @@ module cfr_pulse_rf
 
   // Read ports
   for (genvar p = 0; p < READ_PORTS; p++) begin : g_port
-    logic [TAPS-1:0]       select;
-    logic [WORD_WIDTH-1:0] bank_word [2];
+    logic [1:0][TAPS-1:0] select;
 
-    always_ff @(posedge frame_clk) begin
-      select <= TAPS'(1) << read_tap[p];
-    end
-
-    always_comb begin
+    // The tap holds between frames, but the bank can change in an idle cycle
+    // when a swap is armed, so the select is loaded at every edge.
+    always_ff @(posedge clk) begin
       for (int b = 0; b < 2; b++) begin
-        bank_word[b] = '0;
-        for (int k = 0; k < TAPS; k++) begin
-          bank_word[b] = bank_word[b] | ({WORD_WIDTH{select[k]}} & words[b][k]);
-        end
+        select[b] <= (next_bank == 1'(b)) ? (TAPS'(1) << read_tap[p]) : '0;
       end
     end
 
-    assign read_word[p] = read_bank ? bank_word[1] : bank_word[0];
+    always_comb begin
+      read_word[p] = '0;
+      for (int b = 0; b < 2; b++) begin
+        for (int k = 0; k < TAPS; k++) begin
+          read_word[p] = read_word[p] | ({WORD_WIDTH{select[b][k]}} & words[b][k]);
+        end
+      end
+    end
   end
 
 endmodule

@@ -1,8 +1,8 @@
-// Reciprocal square root of a magnitude squared m2 (u2.30, m2 >= 1), in nine
-// register stages from phase A to phase A. We normalize m2 by an even shift
+// Reciprocal square root of a magnitude squared m2 (u2.30, m2 >= 1), in ten
+// register stages from phase A to phase B. We normalize m2 by an even shift
 // sh, look up a seed y0 by the top six bits and take one Newton step,
 // r = y0 (3 - m y0^2) / 2, so that 1/|x| = r 2^(sh/2 - 17). Both products
-// take three stages, cut into six-bit slices.
+// are cut into three-bit slices, which are added in pairs and then in full.
 module cfr_rsqrt (
   input  logic        phase_a_clk,
   input  logic        phase_b_clk,
@@ -16,7 +16,7 @@ module cfr_rsqrt (
   logic [3:0]  half_next;
 
   logic [18:0] norm;
-  logic [3:0]  half [4];
+  logic [3:0]  half [5];
   logic [5:0]  index;
   logic [15:0] seed;
   logic [17:0] seed_square;
@@ -25,14 +25,14 @@ module cfr_rsqrt (
   logic [15:0] y0 [3];
   logic [17:0] ysq;
   logic [17:0] u;
-  logic [23:0] u_ysq_part [3];
+  logic [20:0] u_ysq_part [6];
+  logic [23:0] u_ysq_pair [3];
   logic [29:0] u_ysq_low;
   logic [23:0] u_ysq_high;
   logic [17:0] t;
   logic [17:0] h;
-  logic [21:0] y0_h_part [3];
-  logic [27:0] y0_h_low;
-  logic [21:0] y0_h_high;
+  logic [18:0] y0_h_part [6];
+  logic [22:0] y0_h_pair [3];
 
   // Normalize by the even shift sh = 2 floor(clz / 2), found by halves
   always_comb begin
@@ -185,49 +185,60 @@ module cfr_rsqrt (
     u <= norm_rounded[18] ? '1 : norm_rounded[17:0];
   end
 
-  // t = rnd(u * ysq, 18)
+  // t = rnd(u * ysq, 18), with the rounding half in the first pair
   always_ff @(posedge phase_a_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      u_ysq_part[k] <= u * ysq[6*k +: 6];
+    for (int k = 0; k < 6; k++) begin
+      u_ysq_part[k] <= u * ysq[3*k +: 3];
     end
     half[1] <= half[0];
   end
 
   always_ff @(posedge phase_b_clk) begin
-    u_ysq_low <= 30'(u_ysq_part[0]) + (30'(u_ysq_part[1]) << 6);
-    u_ysq_high <= u_ysq_part[2];
+    u_ysq_pair[0] <= 24'(u_ysq_part[0]) + (24'(u_ysq_part[1]) << 3) + 24'(1 << 17);
+    for (int k = 1; k < 3; k++) begin
+      u_ysq_pair[k] <= 24'(u_ysq_part[2*k]) + (24'(u_ysq_part[2*k+1]) << 3);
+    end
     y0[1] <= y0[0];
   end
 
   always_ff @(posedge phase_a_clk) begin
-    t <= 18'((36'(u_ysq_low) + (36'(u_ysq_high) << 12) + 36'(1 << 17)) >> 18);
+    u_ysq_low <= 30'(u_ysq_pair[0]) + (30'(u_ysq_pair[1]) << 6);
+    u_ysq_high <= u_ysq_pair[2];
     half[2] <= half[1];
+  end
+
+  always_ff @(posedge phase_b_clk) begin
+    t <= 18'((36'(u_ysq_low) + (36'(u_ysq_high) << 12)) >> 18);
+    y0[2] <= y0[1];
   end
 
   // h = 3 - t, u2.16. The seed keeps t between 0.97 and 1.03, so h stays
   // positive.
-  always_ff @(posedge phase_b_clk) begin
-    h <= 18'(3 << 16) - t;
-    y0[2] <= y0[1];
-  end
-
-  // r = rnd(y0 * h, 15). Over the whole seed table r stays at or below
-  // 131027, so the clamp to 18 bits is left out.
   always_ff @(posedge phase_a_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      y0_h_part[k] <= y0[2] * h[6*k +: 6];
-    end
+    h <= 18'(3 << 16) - t;
     half[3] <= half[2];
   end
 
+  // r = rnd(y0 * h, 15), with the rounding half in the first pair. Over the
+  // whole seed table r stays at or below 131027, so the clamp to 18 bits is
+  // left out. The seed is read at the phase B edge that replaces it.
   always_ff @(posedge phase_b_clk) begin
-    y0_h_low <= 28'(y0_h_part[0]) + (28'(y0_h_part[1]) << 6);
-    y0_h_high <= y0_h_part[2];
+    for (int k = 0; k < 6; k++) begin
+      y0_h_part[k] <= y0[2] * h[3*k +: 3];
+    end
   end
 
   always_ff @(posedge phase_a_clk) begin
-    root <= 18'((34'(y0_h_low) + (34'(y0_h_high) << 12) + 34'(1 << 14)) >> 15);
-    half_shift <= half[3];
+    y0_h_pair[0] <= 23'(y0_h_part[0]) + (23'(y0_h_part[1]) << 3) + 23'(1 << 14);
+    for (int k = 1; k < 3; k++) begin
+      y0_h_pair[k] <= 23'(y0_h_part[2*k]) + (23'(y0_h_part[2*k+1]) << 3);
+    end
+    half[4] <= half[3];
+  end
+
+  always_ff @(posedge phase_b_clk) begin
+    root <= 18'((34'(y0_h_pair[0]) + (34'(y0_h_pair[1]) << 6) + (34'(y0_h_pair[2]) << 12)) >> 15);
+    half_shift <= half[4];
   end
 
 endmodule
