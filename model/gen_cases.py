@@ -393,10 +393,13 @@ def close_interval(case, edge, carriers=(0, 1), power=POWER):
 
 def sprinkle(case, first, stop, spacing, low=0.35, high=0.95):
     """Isolated peaks from sample first up to stop, spacing (min, max) apart."""
+    placed = []
     n = first
     while n < stop:
         case.peak(n, low + (high - low) * case.rng.random())
+        placed.append(n)
         n += case.rng.randint(*spacing)
+    return placed
 
 
 def frame_at(case, edge):
@@ -652,12 +655,37 @@ def commit_seq(iterations):
     case.load(2, band_pulse(0.05, 1 / 3), 400)
     case.load(2, pulses[2])
     case.load(3, pulses[3])
-    case.load(3, band_pulse(-0.4, 1 / 2, 0.7), commit=False)
+    uncommitted = band_pulse(-0.4, 1 / 2, 0.7)
+    case.load(3, uncommitted, commit=False)
     close_interval(case, 900, carriers=(0, 1, 2, 3))
     close_interval(case, 1500, carriers=(0, 1, 2, 3))
     case.read(model.REG_STATUS, 1750)
     for c in range(4):
         case.read(model.REG_WEIGHT + c)
+
+    # Every carrier through all three regions. Each round commits the pulse
+    # written in the round before and then writes the next one, so tap 0 is
+    # written while another region is committed. In the last round nothing
+    # is committed, and the close uses the active center taps.
+    rng = case.rng
+    first = case.stream(case.edges[-1] + 2, 2600)
+    case.noise(first, 2600, NOISE)
+    sprinkle(case, first, first + 2570, (30, 50))
+    for c in range(4, CARRIERS):
+        case.write(model.REG_EVM2 + c, LOOSE if c % 2 == 0 else TIGHT, 1800)
+        case.write(model.REG_STEP + c, STEP)
+        case.write(model.REG_WMIN + c, WMIN)
+        case.write(model.REG_WMAX + c, WMAX)
+    pending = {3: uncommitted[1]}
+    for rotation in range(6):
+        for c in range(CARRIERS):
+            if rotation < 5 and c in pending:
+                case.commit(c, pending[c])
+            pulse = band_pulse(rng.uniform(-0.5, 0.5), rng.uniform(0.1, 0.35), rng.uniform(0.5, 1.3))
+            case.load(c, pulse, commit=False)
+            pending[c] = pulse[1]
+        case.report(rng.randrange(CARRIERS), POWER)
+        case.close(rng.randrange(CARRIERS), POWER, 0, exact=False)
     return case
 
 
@@ -745,16 +773,26 @@ def backpressure(iterations):
     for address in (model.REG_BAD_WORDS, model.REG_DROPPED, model.REG_SAT_COMB, model.REG_UPDATES,
                     model.REG_SKIPPED, model.REG_STATUS, model.REG_POWER, model.REG_POWER + 1):
         case.read(address)
+
+    # The whole register map read back, with a value of its own in every
+    # carrier register, so that an address that selects a second register shows
+    for c in range(CARRIERS):
+        for group in (model.REG_STEP, model.REG_WMIN, model.REG_WMAX):
+            case.write(group + c, 0x1000 + 0x21 * (group + c))
+    for address in range(model.REG_BAD_WORDS + 2):
+        case.read(address)
     return case
 
 
 def bringup(iterations):
     case = Case("bringup", 111)
     pulses = synthetic_pulses()
-    case.configure(THRESHOLD, {c: (LOOSE if c == 0 else TIGHT, STEP, WMIN, WMAX) for c in range(3)})
+
+    # Every carrier has a step and a floor, so an unloaded one shows if it is not held at 0
+    case.configure(THRESHOLD, {c: (LOOSE if c == 0 else TIGHT, STEP, WMIN, WMAX) for c in range(CARRIERS)})
     case.read(model.REG_ID)
-    close_interval(case, 30, carriers=(0,))
-    case.read(model.REG_STATUS, 230)
+    close_interval(case, 45, carriers=(0,))
+    case.read(model.REG_STATUS, 240)
     case.read(model.REG_WEIGHT)
 
     # Samples, cancellation still off
@@ -779,6 +817,128 @@ def random_pulse(rng):
     return band_pulse(rng.uniform(-0.5, 0.5), rng.uniform(0.1, 0.35), rng.uniform(0.5, 1.3))
 
 
+def seed_bin(total):
+    """Index into RECIP_SEED that the adapter takes for a center-tap sum."""
+    shift = 34 - (total.bit_length() - 1)
+    return ((total << shift) >> 28) & 63
+
+
+def weight_for_bin(rng, center, index):
+    """A weight w with seed_bin(w * center) == index."""
+    ranges = []
+    for shift in range(40):
+        low = -(-((64 + index) << shift) // center)
+        high = min(-(-((65 + index) << shift) // center), 0x10000)
+        if 1 <= low < high:
+            ranges.append((low, high))
+    low, high = rng.choice(ranges)
+    return rng.randrange(low, high)
+
+
+def csq_step_peak(rng, threshold, below):
+    """A first-iteration peak whose ci^2 + cq^2 lies within 4 of a step of
+    csq = rnd(ci^2 + cq^2, 17), below it or at it, so that an error in a low
+    bit of the square moves csq. No sum of two squares lies 1 or 2 below a
+    step, since none is 6 or 7 modulo 8."""
+    while True:
+        magnitude = rng.uniform(0.45, 0.95)
+        angle = rng.random() * 2 * math.pi
+        xi = sat_s(fixed(magnitude * math.cos(angle)), 16)
+        xq = sat_s(fixed(magnitude * math.sin(angle)), 16)
+        scale = model.excess_scale(xi * xi + xq * xq, threshold)
+        ci, cq = model.coefficient(scale, xi, xq)
+        offset = (ci * ci + cq * cq + (1 << 16)) % (1 << 17)
+        if (offset >= (1 << 17) - 4) if below else (offset < 4):
+            return [xi, xq]
+
+
+# Peaks whose |x|^2 lies just below 2^28 or 2^30, where the detector's
+# rounding of the normalized magnitude reaches 2^18 and saturates
+ROUNDING_PEAKS = ((16383, 180), (-181, 16383), (32767, 253), (-253, -32767))
+
+
+def normalization_sweep(case, threshold, limits, iterations):
+    """One built update for each of the 64 reciprocal seed bins, with a single
+    carrier weighted in, and three at the edge of building. Returns the
+    closing words with the bins and center-tap sums they aim at."""
+    rng = case.rng
+    carrier = rng.randrange(CARRIERS)
+    start = case.edges[-1] + 100
+
+    # Samples for the whole sweep and the last loop
+    count = 7500 + extra(iterations)
+    first = case.stream(start - 60, count, lambda k: rng.choice((2, 2, 3)))
+    case.noise(first, count, 2500)
+
+    # Isolated peaks, some at the detector's rounding steps
+    peaks = sprinkle(case, first + 20, first + count - 40, (30, 60))
+    special = peaks[2::4]
+    if len(special) < len(ROUNDING_PEAKS) + 24:
+        raise ValueError(f"{case.name}: too few peaks in the sweep")
+    for n, (i, q) in zip(special[::6], ROUNDING_PEAKS):
+        case.values[n] = [i, q]
+    for k, n in enumerate([n for n in special if n not in special[::6]][:24]):
+        case.values[n] = csq_step_peak(rng, threshold, k % 2 == 0)
+
+    # Every other carrier clamped to weight 0
+    for c in range(CARRIERS):
+        if c != carrier:
+            case.write(model.REG_WMIN + c, 0, start)
+            case.write(model.REG_WMAX + c, 0)
+            limits[c] = [0, 0]
+
+    bins = list(range(64))
+    rng.shuffle(bins)
+    closes = []
+    edge = start + 20
+    for k, index in enumerate(bins):
+        if k % 16 == 0:
+            taps, energy = band_pulse(rng.uniform(-0.5, 0.5), rng.uniform(0.1, 0.35), rng.uniform(0.55, 1.9))
+            case.load(carrier, (taps, energy), edge)
+            center = taps[0][0]
+            edge += 70
+        weight = weight_for_bin(rng, center, index)
+        if weight > limits[carrier][1]:
+            case.write(model.REG_WMAX + carrier, weight, edge)
+            case.write(model.REG_WMIN + carrier, weight)
+        else:
+            case.write(model.REG_WMIN + carrier, weight, edge)
+            case.write(model.REG_WMAX + carrier, weight)
+        limits[carrier] = [weight, weight]
+        closing = case.close(rng.randrange(CARRIERS), rng.randrange(1 << 22), edge + 40, exact=False)
+        closes.append((closing, index, weight * center))
+        edge += 40 + 190
+
+    # Center-tap sums of 1, 0 and -1 at a weight of 1, of which only the first builds
+    case.write(model.REG_WMIN + carrier, 1, edge)
+    case.write(model.REG_WMAX + carrier, 1)
+    for center in (1, 0, -1):
+        taps = [(center, 0)] + [(0, 0)] * (PULSE_TAPS - 1)
+        case.load(carrier, (taps, pulse_energy(taps)), edge)
+        closing = case.close(rng.randrange(CARRIERS), rng.randrange(1 << 22), edge + 100, exact=False)
+        closes.append((closing, None, center))
+        edge += 100 + 190
+    if case.edges[-1] < edge + 400:
+        raise ValueError(f"{case.name}: the sweep runs past its samples")
+    return closes
+
+
+def check_sweep(case, closes, iterations):
+    result = settle(case, iterations)
+    updates = {u.accept: u for u in result.updates}
+    reached = set()
+    for closing, index, total in closes:
+        if index is not None and seed_bin(total) != index:
+            raise RuntimeError(f"{case.name}: the weight meant for seed bin {index} gives bin {seed_bin(total)}")
+        update = updates.get(result.accept[closing])
+        if update is None or update.skipped or update.built != (total > 0):
+            raise RuntimeError(f"{case.name}: the close for a center-tap sum of {total} does not run as planned")
+        if index is not None:
+            reached.add(index)
+    if len(reached) != 64:
+        raise RuntimeError(f"{case.name}: the sweep reaches {len(reached)} of 64 seed bins")
+
+
 def random_run(iterations):
     case = Case("random", 112)
     rng = case.rng
@@ -794,7 +954,8 @@ def random_run(iterations):
     for c in range(CARRIERS):
         low = rng.randrange(0, fixed(0.3))
         limits[c] = [low, rng.randrange(low, 0x10000)]
-    case.configure(fixed(rng.uniform(0.25, 0.4)),
+    threshold = fixed(rng.uniform(0.25, 0.4))
+    case.configure(threshold,
                    {c: (rng.randrange(0x10000), rng.randrange(1, 4000), *limits[c]) for c in range(CARRIERS)})
     case.read(model.REG_ID)
     for c in rng.sample(range(CARRIERS), 3):
@@ -849,6 +1010,10 @@ def random_run(iterations):
             raise RuntimeError(f"random: {problems}")
         for index in sorted({index for index, _ in problems}, reverse=True):
             del case.words[index]
+
+    # Every bin of the reciprocal seed table, once the random traffic is over
+    closes = normalization_sweep(case, threshold, limits, iterations)
+    check_sweep(case, closes, iterations)
     return case
 
 
