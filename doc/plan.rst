@@ -346,7 +346,11 @@ When ``rst_n`` rises between edges ``R`` and ``R+1``, ``rst`` falls after
 edge ``R+4``. The first sample is accepted at edge ``R+5``, and
 ``pkt_in_ready`` is high from edge ``R+5``, so the first packet word is
 accepted at edge ``R+6``. Data registers, the register file and the SRAMs are
-not reset, and cancellation stays off until a pulse has been built.
+not reset, and cancellation stays off until a pulse has been built. The pulse
+store's regions return to their state after reset (region 0 active, region 1
+writable, none committed, no carrier loaded), and every region's kept center
+tap and energy return to 0, whatever its SRAM words still hold. A pulse must
+therefore be written again in full, tap 0 included, before its commit.
 
 Timing constants
 ----------------

@@ -1,0 +1,79 @@
+Integration notes
+=================
+
+Buyo-CFR is hardened flat as one block, ``buyo_cfr``, for one transmit path.
+The radio unit carries eight instances, one per path, each in the transmit
+path's row with the sample input on its west edge and the sample output on its
+east edge. This page gives what the top level needs beyond the interface
+specification (``doc/interface.rst``).
+
+Views
+-----
+
+``make views`` writes the hand-off views from the routed database into
+``build/flow/views/``:
+
+===================  ========================================================
+View                 Contents
+===================  ========================================================
+GDS                  the merged layout, cells and SRAMs included
+LEF                  the abstract, with pins on M4 to M6 and power on M9, and
+                     every reserved M7 track left open
+Liberty, SS and FF   timing models written one corner a session, from
+                     constraints without a driving cell
+Netlist              the routed netlist with scan stitched
+SPEF                 parasitics of the routed nets
+SDC                  the functional and shift constraints of ``constraints/``
+===================  ========================================================
+
+Figures that rest on the SRAMs' typical-only Liberty view are estimates.
+
+Clock and reset
+---------------
+
+The block has one clock, ``clk``, at 1.41 GHz (709 ps) in functional use and
+100 MHz in scan shift. Its tree is built inside the block, and the Liberty
+views carry its insertion delay, so the top balances the port's arrival
+against the views' latency. ``rst_n`` is asynchronous and can be driven from
+any domain. It is synchronized inside, and its timing is bounded by a
+maximum delay of 300 ps from the port. The specification gives the edges at
+which the ports stop and start accepting around a reset (Reset section).
+
+Port budgets
+------------
+
+=====================  =====  ======  ===========================================
+Ports                  Input  Output  Neighbour
+=====================  =====  ======  ===========================================
+``in_*``               290            upconverter
+``out_*``                     320     predistortion
+``pkt_*``              390    390     packet router, which is distant
+``scan_*`` (func)      290    320     test controller
+All ports (shift)      30%    30%     of the 10 ns shift period
+=====================  =====  ======  ===========================================
+
+Delays are in ps at the slow corner, counted from the mean clock arrival at
+the block's registers. Every input goes straight into a flip-flop and every
+output comes from one, except ``pkt_out_ready``, which also reaches the next
+state of the ``pkt_out_valid`` register (interface specification, Packet
+output). The ports are driven by BUFx4_ASAP7_75t_R and loaded with 4 fF.
+
+Routing and power
+-----------------
+
+The block routes signals on M2 to M7. Every third M7 track, counted from the
+die's west edge and starting with the first (64 nm pitch), is reserved for
+the SoC buses that cross the block, and the block draws nothing on it. M8 and
+M9 carry the block's power straps, and the power pins are on M9. The static
+drop inside the block is held to the 3% a rail of the specification, so the
+top's own share of the drop budget must be agreed with it, because the two
+add.
+
+Scan
+----
+
+Every flip-flop except the four of the reset synchronizer is a scan
+flip-flop, stitched into 16 chains of equal length by location, from
+``scan_in[k]`` to ``scan_out[k]``. The scan flip-flop (SDFH) has only an
+inverted output, so data inverts at every stage of a chain. ``scan_en`` is
+held at 0 in functional use, and it also enables every clock gate in shift.
