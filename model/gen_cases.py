@@ -374,6 +374,7 @@ WMIN = fixed(0.05)
 WMAX = fixed(1.5)
 LOOSE = 0xFFFF           # EVM2 that no error reaches
 TIGHT = 0                # EVM2 that every peak exceeds
+ROTATED = 6              # carrier taken through its regions across the reset
 
 
 def synthetic_pulses():
@@ -501,7 +502,14 @@ def reset_mid(iterations):
     before = 460
     case.stream(5, before)
     case.noise(0, before, NOISE)
+
+    # Carrier 6 rotated until region 0 is writable, which then gets a pulse
+    # that is never committed. Its weight stays 0 before the reset.
+    case.load(ROTATED, pulses[1])
     close_interval(case, 150, carriers=(0,))
+    case.load(ROTATED, pulses[3])
+    stale = pulses[2]
+    case.load(ROTATED, stale, commit=False)
     sprinkle(case, frame_at(case, 400), before - 120, (20, 40))
 
     # Six slots of the first iteration busy when the reset falls
@@ -522,13 +530,30 @@ def reset_mid(iterations):
         case.read(address)
 
     # Samples pass unchanged, then cancellation comes back with a new pulse
-    after = 700 + extra(iterations)
+    after = 900 + extra(iterations)
     first = case.stream(rise + 5, after)
     case.noise(first, after, NOISE)
     sprinkle(case, first, first + after - 30, (25, 60))
-    two_carriers(case)
-    case.load(1, pulses[1])
-    close_interval(case, rise + 250, carriers=(1,))
+    case.configure(THRESHOLD, {0: (LOOSE, STEP, WMIN, WMAX), 1: (TIGHT, STEP, WMIN, WMAX),
+                               ROTATED: (LOOSE, STEP, WMIN, WMAX)})
+    case.load(ROTATED, pulses[3])
+    close_interval(case, rise + 250, carriers=(ROTATED,))
+
+    # Region 0 committed again without a write. The reset cleared its kept
+    # center tap, so S = 0 and nothing is built. Carrier 6 must be the only
+    # loaded carrier here, or another center tap would decide S. The first
+    # commit takes region 2, and the second one swaps it back for region 0.
+    case.commit(ROTATED, stale[1], rise + 500)
+    case.commit(ROTATED, stale[1])
+    unbuilt = close_interval(case, rise + 550, carriers=(ROTATED,))
+    case.load(1, pulses[1], rise + 650)
+    close_interval(case, rise + 850, carriers=(1,))
+
+    result = settle(case, iterations)
+    update = {u.accept: u for u in result.updates}.get(result.accept[unbuilt])
+    if (update is None or update.skipped or update.built or update.loaded != 1 << ROTATED
+            or update.weights[ROTATED] <= 0 or stale[0][0][0] <= 0):
+        raise RuntimeError(f"{case.name}: the close after the stale commit does not run as planned")
     return case
 
 
