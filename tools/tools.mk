@@ -34,3 +34,14 @@ PNR_SCRIPT = $(PNR_EXE) -threads $(SIDE_THREADS) -exit
 SYNTH_TOOL_FILES = tools/synth.tcl
 SYNTH_SETTINGS = gatesyn $(SYNTH_VT)
 FLOW_SETTINGS = $(ORFS_MAKE)
+
+# Repair settings of the stages after placement (tools/repair.tcl), which the
+# flow's hooks source from TOOL_REPAIR_TCL
+LATE_TOOL_FILES = tools/repair.tcl
+LATE_TOOL_ARGS = TOOL_REPAIR_TCL=$(abspath tools/repair.tcl)
+
+# The tree builder spends skew on timing unless a bound is given; the bound
+# covers the reserve it keeps for routing.
+CTS_TOOL_ARGS = CTS_ARGS="-max_skew 30" $(LATE_TOOL_ARGS)
+
+include tools/eqcheck.mk

@@ -1,0 +1,32 @@
+# Equivalence of the flow's last netlist with the RTL (eqcheck). Included by
+# tools.mk.
+#
+# The reference is the RTL as gatesyn writes it for the check. Scan is
+# compared in the functional mode (scan_en held at 0), and the scan outputs,
+# which the RTL ties low and the chains drive after layout, are taken off the
+# reference and off a copy of the netlist. eqcheck refuses a path through a
+# symbolic link (build/ is one) and inputs in its working folder, so it runs
+# in the real folder with its inputs one folder below. Only exit 0 passes;
+# 2 is no answer, which may hide a fault.
+
+EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
+EQ_NETLIST = $(FLOW_RESULTS)/6_final.v
+EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(EQ_LIB_DIR)/fakeram7_256x32.lib
+EQ_LIST = $(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))
+comma = ,
+
+.PHONY: eqcheck
+eqcheck: $(FLOW_RESULTS)/6_final.gds tools/eqcheck.job scripts/drop_ports.py
+	test -n "$(realpath $(BUILD_DIR))"
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top buyo_cfr $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	$(PYTHON) scripts/drop_ports.py $(EQ_NETLIST) scan_out -o $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "/^#/d" -e "s|@LIBS@|$(EQ_LIST)|" tools/eqcheck.job > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -15 eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
