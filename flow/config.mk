@@ -50,3 +50,29 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
+
+# Wire values for estimates, clock wires at M5's
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
+
+# Clock tree: built from clk through the design's clock gates, with the SRAM
+# gates as sinks of the register tree. The flow's own repair after the tree is
+# skipped, because the constraints must be read again once the tree stands;
+# post_cts.tcl does that, under a name of our own, and repairs. Hold is
+# repaired to 10 ps, since sign-off's extracted wires read hold at FF about
+# 8 ps below the flow's figure (run 19).
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Global route on M2 to M7 (fastroute.tcl), with repair at both corners and
+# the fence's drivers kept in the fence. ASAP7 has no antenna rules, so the
+# antenna steps find nothing to repair. Then detailed routing, and the
+# platform's fill and decap cells; the platform has no metal fill rules.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
+
+# Final report and GDS
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl

@@ -6,9 +6,15 @@
 #   make floorplan    outline, scan swap, macros, fence, grid   build/flow/
 #   make place        placement with stitched chains
 #   make place-report setup paths at SS by module      build/flow/place_paths.txt
-#   make checks       floorplan and scan, SLVT share, cell count
+#   make cts          clock tree, scan_en tree, repair at SS and FF
+#   make grt          global route with repair at SS and FF
+#   make route        then detailed route and fill cells
+#   make final        final DEF, netlist, parasitics and the merged GDS
+#   make views        abstract, netlist, parasitics and timing models  build/flow/views/
+#   make checks       floorplan and scan (placed and routed), clock tree, SLVT share,
+#                     cell count
 #   make check-cases  each check fails on its bad case in tests/cases/checks/
-#   make place-picture   picture of the placed design in runs/
+#   make place-picture, route-picture   pictures of the layout in runs/
 
 BUILD_DIR ?= build
 SYNTH_DIR = $(BUILD_DIR)/synth
@@ -30,6 +36,11 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/buyo_cfr.v constraints/flow.sdc flow/config.mk s
   flow/macros.tcl flow/pdn.tcl flow/post_pdn.tcl flow/reserve.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/stitch.tcl flow/pins.tcl flow/region.tcl \
   flow/pre_detail_place.tcl flow/post_detail_place.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/parasitics.tcl flow/clock_gates.tcl flow/scan_enable.tcl \
+  flow/pre_cts.tcl flow/post_cts.tcl $(LATE_TOOL_FILES)
+ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/pre_global_route.tcl \
+  flow/post_global_route.tcl flow/post_detail_route.tcl $(LATE_TOOL_FILES)
+FINAL_INPUTS = $(FLOW_STAMPS)/route.sha flow/pre_final_report.tcl
 
 # A stamp is rewritten only when the content of its inputs, or the settings
 # given as the second argument, change.
@@ -51,6 +62,15 @@ $(FLOW_STAMPS)/floorplan.sha: stamps-force $(SYNTH_DIR)/buyo_cfr.v
 
 $(FLOW_STAMPS)/place.sha: stamps-force $(FLOW_STAMPS)/floorplan.sha
 	$(call content_stamp,$(PLACE_INPUTS),$(FLOW_SETTINGS))
+
+$(FLOW_STAMPS)/cts.sha: stamps-force $(FLOW_STAMPS)/place.sha
+	$(call content_stamp,$(CTS_INPUTS),$(FLOW_SETTINGS) $(CTS_TOOL_ARGS))
+
+$(FLOW_STAMPS)/route.sha: stamps-force $(FLOW_STAMPS)/cts.sha
+	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_SETTINGS) $(LATE_TOOL_ARGS))
+
+$(FLOW_STAMPS)/final.sha: stamps-force $(FLOW_STAMPS)/route.sha
+	$(call content_stamp,$(FINAL_INPUTS),$(FLOW_SETTINGS))
 
 # Synthesis (the command is in tools/tools.mk), then the per-module count
 .PHONY: synth
@@ -81,6 +101,70 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_STAMPS)/place.sha | $(FLOW_RESULTS)/2_floorp
 	$(ORFS_MAKE) do-place
 	test -f $@
 
+# Clock tree and the scan_en tree, with repair at both corners after them
+.PHONY: cts
+cts: $(FLOW_RESULTS)/4_cts.def
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.def
+	rm -f $(FLOW_RESULTS)/4_*.odb $(FLOW_RESULTS)/4_cts.def
+	$(ORFS_MAKE) $(CTS_TOOL_ARGS) do-cts
+	test -f $@
+
+# Global route with repair, then detailed route and fill cells
+.PHONY: grt route
+grt: $(FLOW_RESULTS)/5_1_grt.def
+route: $(FLOW_RESULTS)/5_2_route.def
+
+$(FLOW_RESULTS)/5_1_grt.def: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/4_cts.def
+	rm -f $(FLOW_RESULTS)/5_*.odb $(FLOW_RESULTS)/5_*.def
+	$(ORFS_MAKE) $(LATE_TOOL_ARGS) do-5_1_grt
+	test -f $@
+
+$(FLOW_RESULTS)/5_2_route.def: $(FLOW_RESULTS)/5_1_grt.def
+	rm -f $(FLOW_RESULTS)/5_2_*.odb $(FLOW_RESULTS)/5_3_*.odb $(FLOW_RESULTS)/5_route.*
+	$(ORFS_MAKE) $(LATE_TOOL_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -f $@
+
+# Final DEF, netlist and parasitics, then the GDS with the cells' and the
+# SRAMs' layouts merged in
+.PHONY: final
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_2_route.def
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS_MAKE) do-finish
+	$(ORFS_MAKE) do-gds
+	test -f $(FLOW_RESULTS)/6_final.def
+	test -f $@
+
+# Hand-off views: the abstract and netlist in one session, and each corner's
+# parasitics and timing model in a session of its own, from the functional
+# constraints without their port drivers, which a timing model would count
+# into every arc.
+VIEW_DIR = $(FLOW_DIR)/views
+VIEW_CORNERS = slow fast
+VIEW_RUN = LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_DIR)/buyo_cfr.sdc VIEW_DIR=$(VIEW_DIR)
+
+.PHONY: views
+views: $(VIEW_DIR)/buyo_cfr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/buyo_cfr_$(corner).lib)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/buyo_cfr.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
+
+$(VIEW_DIR)/buyo_cfr.sdc: constraints/func.sdc
+	mkdir -p $(VIEW_DIR)
+	grep -v "^ *set_driving_cell" $< > $@
+
+$(VIEW_DIR)/buyo_cfr.lef: $(FLOW_RESULTS)/6_final.gds flow/views.tcl scripts/check_abstract.py
+	mkdir -p $(VIEW_DIR)
+	$(VIEW_RUN) VIEW_KIND=abstract VIEW_CORNER=slow $(PNR_SCRIPT) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1
+	$(PYTHON) scripts/check_abstract.py $@ --netlist $(VIEW_DIR)/buyo_cfr.v
+
+$(VIEW_DIR)/buyo_cfr_%.lib: $(FLOW_RESULTS)/6_final.gds flow/views.tcl $(VIEW_DIR)/buyo_cfr.sdc
+	$(VIEW_RUN) VIEW_KIND=timing VIEW_CORNER=$* $(PNR_SCRIPT) flow/views.tcl > $(VIEW_DIR)/timing_$*.log 2>&1
+	grep -A1 "worst slack" $(VIEW_DIR)/timing_$*.log
+	test -f $@
+
 # Setup paths of the placed design at SS, grouped by module
 .PHONY: place-report
 place-report: $(FLOW_DIR)/place_paths.txt
@@ -90,18 +174,35 @@ $(FLOW_DIR)/place_paths.txt: $(FLOW_RESULTS)/3_place.def flow/report_paths.tcl
 	  $(PNR_SCRIPT) flow/report_paths.tcl > $(FLOW_DIR)/place_paths.log 2>&1
 	head -30 $@
 
-# Project checks on the placed design and the flow's settings
+# Project checks on the placed and routed design and the flow's settings
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
+CLOCK_CORNERS = typical slow fast
+CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/clock_$(corner).tsv)
 
-.PHONY: checks check-floorplan check-slvt check-cells
-checks: check-floorplan check-slvt check-cells
+.PHONY: checks check-floorplan check-routed check-clock check-slvt check-cells
+checks: check-floorplan check-routed check-clock check-slvt check-cells
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --outline $(FLOW_DIR)/outline.json \
 	  --config flow/config.mk --netlist $(SYNTH_DIR)/buyo_cfr.v
 
-check-slvt: $(PLACED_DEF)
-	$(PYTHON) scripts/check_slvt.py $(SYNTH_DIR)/buyo_cfr.v $(PLACED_DEF)
+# The same plan on the routed design, where the reserved M7 tracks must also
+# be free of every wire and via of the block
+check-routed: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_floorplan.py --def $(ROUTED_DEF) --outline $(FLOW_DIR)/outline.json \
+	  --config flow/config.mk --netlist $(SYNTH_DIR)/buyo_cfr.v
+
+# Clock arrival and slew at the registers of the post-tree design, by corner
+$(FLOW_DIR)/clock_%.tsv: $(FLOW_RESULTS)/4_cts.def scripts/clock_report.tcl flow/parasitics.tcl constraints/flow.sdc
+	LAYOUT_ODB=$(FLOW_RESULTS)/4_cts.odb CLOCK_CORNER=$* REPORT_FILE=$@ \
+	  $(PNR_SCRIPT) scripts/clock_report.tcl > $(FLOW_DIR)/clock_$*.log 2>&1
+
+check-clock: $(CLOCK_TABLES)
+	$(PYTHON) scripts/check_clock.py $(CLOCK_TABLES)
+
+check-slvt: $(PLACED_DEF) $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_slvt.py $(SYNTH_DIR)/buyo_cfr.v $(PLACED_DEF) $(ROUTED_DEF)
 
 check-cells: $(SYNTH_DIR)/buyo_cfr.v
 	$(PYTHON) scripts/cell_count.py $(SYNTH_DIR)/buyo_cfr.v > /dev/null
@@ -116,3 +217,9 @@ check-cases:
 place-picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=runs/placed.png \
 	  openroad -no_init -threads $(SIDE_THREADS) -exit scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# Picture of the routed design
+.PHONY: route-picture
+route-picture: $(FLOW_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_PNG=runs/routed.png \
+	  openroad -no_init -threads $(SIDE_THREADS) -exit scripts/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1

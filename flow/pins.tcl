@@ -1,6 +1,7 @@
 # Pin sides follow the data flow: samples in on the west edge's lower half and
 # packets on its upper half, samples out on the east edge, and clock, reset
-# and scan on the south edge between the delay lines.
+# and scan on the south edge between the delay lines. scan_en sits beside the
+# clock at the centre, since its tree reaches every flip-flop.
 source [file join [file dirname [info script]] plan.tcl]
 
 lassign [plan_die] die_x0 die_y0 die_x1 die_y1
@@ -29,6 +30,6 @@ proc ports {patterns} {
 set_io_pin_constraint -pin_names [ports {in_*}] -region left:$clear-$middle
 set_io_pin_constraint -pin_names [ports {pkt_*}] -region left:$middle-[expr {$die_y1 - 2.0}]
 set_io_pin_constraint -pin_names [ports {out_*}] -region right:$clear-[expr {$die_y1 - 2.0}]
-set_io_pin_constraint -pin_names [ports {clk rst_n}] \
+set_io_pin_constraint -pin_names [ports {clk rst_n scan_en}] \
   -region bottom:[expr {$centre - 5.0}]-[expr {$centre + 5.0}]
-set_io_pin_constraint -pin_names [ports {scan_*}] -region bottom:$south_x0-$south_x1
+set_io_pin_constraint -pin_names [ports {scan_in* scan_out*}] -region bottom:$south_x0-$south_x1

@@ -61,3 +61,19 @@ proc join_region_drivers {group_name} {
   utl::info FLW 930 "Fence $group_name: $joined buffers and inverters that drive it joined its group."
   return $joined
 }
+
+# The flow's steps legalize with detailed_placement at points that have no
+# hook of their own (right after the tree, after each repair at global route),
+# so the command is wrapped for the rest of the step: the fence's drivers join
+# it first.
+proc join_region_at_legalization {group_name} {
+  if {[info commands ::region_legalize] ne ""} {
+    return
+  }
+  set ::region_group_name $group_name
+  rename ::detailed_placement ::region_legalize
+  proc ::detailed_placement {args} {
+    join_region_drivers $::region_group_name
+    uplevel 1 [list ::region_legalize {*}$args]
+  }
+}

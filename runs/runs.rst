@@ -2,9 +2,13 @@ Runs
 ====
 
 Every full-size run of the layout flow, newest last. Slack is setup at SS
-and hold at FF, with ideal clocks before the tree; overflow is the global
-placer's final overflow, area the standard cells' after the stage. Records of
-the runs that decided something are beside this file.
+and hold at FF, with ideal clocks before the tree; from the tree on, hold is
+the worst over SS and FF, and slack at the final stage comes from extracted
+wires. Overflow is the global placer's final overflow up to placement and
+the global router's tracks over capacity after it; DRC counts the detailed
+router's violations. Area is the design area that the flow reports after the
+stage, SRAMs included. Records of the runs that decided something are beside
+this file.
 
 ====  ===================================  =======  ========  ========  ========  ========  ====  =========  ==============================
 Run   What changed                         Stage    WNS (ps)  TNS (ps)  Hold WNS  Overflow  DRC   Area um2   Record
@@ -19,8 +23,34 @@ Run   What changed                         Stage    WNS (ps)  TNS (ps)  Hold WNS
 8     scan flops free for repair           place    -72.6     -151                          --               scan_flop_sizing.rst
 9     FAx1 barred in synthesis             place    -53.7     -658      -13.0     0.098     --    21,178     scan_flop_sizing.rst
 10    one iteration                        place    -123.0    -4,422    -14.1     0.098     --    15,383     place_one_iteration.rst
+11    first clock tree                     cts      -87.8     -91,363   +0.5                --               clock_tree.rst
+12    scan_en tree by location             cts      -97.2     -14,731   +1.9                --               clock_tree.rst
+13    scan_en tree dont_touch              cts      -221.0    -1.95M    +0.9                --               clock_tree.rst
+14    clock gates sized by load            cts      -203.4    -461,632  +1.4                --               clock_tree.rst
+15    scan_en pin beside clk               cts      -39.0     -1,901    +6.3                --               clock_tree.rst
+16    frame gates on own buffers           cts      -42.5     -4,573    +3.1                --               clock_tree.rst
+17    scan_en roots for flops and gates    cts      -32.8     -2,072    +7.8                --               clock_tree.rst
+18    repair closes ends within reach      cts      -4.8      -4.8      +9.2                --               clock_tree.rst
+19    first route, M6 reserve 25%          final    +15.0     0         +2.0      48        0     16,022     first_route.rst
+20    M6 reserve 10%                       grt      +9.6      0                   12        --    16,015     first_route.rst
+21    M6 reserve 0                         grt      +8.8      0                   0         --    16,015     first_route.rst
+22    run 21 to the final report           final    +12.2     0                   0         0     16,015     first_route.rst
+23    control-path RTL (2eb3015)           final    +19.2     0         +2.5      1         0     16,154     layout_after_rtl_fixes.rst
+24    datapath RTL too (2c85090)           final    +9.8      0         +8.4      2         0     16,648     layout_after_rtl_fixes.rst
+25    SRAM gates hung after the tree       final    +14.8     0         -4.2                0     16,670     sram_clocks.rst
+26    same, on the nearest cell            final    +10.0     0         +2.5                0     16,663     sram_clocks.rst
+27    run 24 again, SRAM check by branch   final    +9.8      0         +8.4      2         0     16,648     sram_clocks.rst
+28    run 27 again, settings' comments     final    +9.8      0         +8.4      2         0     16,648
+29    run 27 again, hook's comments        final    +9.8      0         +8.4      2         0     16,648
 ====  ===================================  =======  ========  ========  ========  ========  ====  =========  ==============================
 
 Runs 1 and 2 had earlier RTL than runs 3 to 6, which share one copy of it.
-Runs 7 to 9 have the first committed RTL, and run 10 the commit that set one
-iteration.
+Runs 7 to 9 have the first committed RTL, and runs 10 to 22 the commit that
+set one iteration, on the same placement from run 11 on (run 15 moved the
+``scan_en`` pin). Run 23 has the control-path changes alone, and runs 24 to 27
+both changes, with an outline of 211.41 x 132.30 um derived from their
+netlist; runs 28 and 29 repeated run 27 because comments in the settings and
+in a hook changed, and gave the same figures. Hold of run 19 is sign-off's at
+FF (functional mode), that of runs 23, 24 and 27 to 29 the final report's at
+FF; run 22's was not kept. Slack of runs 25 and 26 comes from the timing
+views' sessions at SS and FF.

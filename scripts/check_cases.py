@@ -36,6 +36,19 @@ RUNS = [
     ("cell count without its netlist",
      ["scripts/cell_count.py", MISSING],
      ["cell count: FAIL, no netlist"]),
+    ("clock tree off the plan",
+     ["scripts/check_clock.py", f"{CASES}/clock_bad.tsv"],
+     ["port registers             FAIL  1 registers", "clock-pin slew             FAIL  worst 75.0 ps",
+      "SRAM on the register tree  FAIL  0 of 1", "SRAM clock arrival         FAIL"]),
+    ("clock check without its table",
+     ["scripts/check_clock.py", MISSING],
+     ["clock check: FAIL, can't read"]),
+    ("abstract over a reserved M7 track",
+     ["scripts/check_abstract.py", f"{CASES}/abstract_bad.lef", "--netlist", f"{CASES}/abstract_bad.v"],
+     ["reserved M7 tracks open      FAIL  2 M7 shapes", "pins                         FAIL"]),
+    ("abstract check without its LEF",
+     ["scripts/check_abstract.py", MISSING, "--netlist", f"{CASES}/abstract_bad.v"],
+     ["abstract check: FAIL, can't read"]),
 ]
 
 

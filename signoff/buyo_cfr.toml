@@ -20,6 +20,23 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# rst_n is asynchronous to clk and sets the first two flip-flops of
+# u_reset_sync at once; they release on the clock, and the synchronizer stays
+# off the scan chains, so shift sees the same chain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+stages = 2
+reason = "asynchronous reset, asserted at once and released through the two-stage synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+stages = 2
+reason = "the reset synchronizer is kept off the scan chains, so the shift mode has the same chain"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,22 @@
+# After the tree: the constraints measure the tree only with clock_tree_built
+# set, and their port delays then count from the register nearest the mean
+# arrival, so they are read again before the repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# Setup and hold repair at both corners
+source_env_var_if_exists TOOL_REPAIR_TCL
+repair_timing_helper
+
+# Legalization, with the fence's drivers joined first (pre_cts.tcl)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+
+write_def $::env(RESULTS_DIR)/4_cts.def

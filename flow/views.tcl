@@ -1,0 +1,84 @@
+# Hand-off views of the routed block. One session makes the abstract, and one
+# session for each corner makes its parasitics and timing model, because with
+# several corners loaded every model gets the slow clock-to-output.
+# Environment: VIEW_KIND (abstract or timing), VIEW_CORNER (slow or fast),
+# VIEW_SDC, VIEW_DIR, LAYOUT_ODB.
+set platform /opt/orfs/flow/platforms/asap7
+set kind $::env(VIEW_KIND)
+set out $::env(VIEW_DIR)
+
+# Libraries of the corner, SRAM view last
+set corner_tag [dict get {slow SS fast FF} $::env(VIEW_CORNER)]
+foreach vt {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+read_db $::env(LAYOUT_ODB)
+
+if {$kind eq "abstract"} {
+  # The reserved M7 tracks carry routing blockages in the database; they go,
+  # or the abstract would close the tracks that the top routes its buses on.
+  set block [ord::get_db_block]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  utl::info FLW 960 "Views: $removed blockages on reserved M7 tracks left out of the abstract."
+
+  # Every layer in use is blocked over the whole block. On M7 that blockage
+  # is cut into stripes between the reserved tracks, which stay open for the
+  # top's buses, with half a wire and the spacing kept clear on each side.
+  write_abstract_lef -bloat_occupied_layers $out/buyo_cfr.lef
+  set die [$block getDieArea]
+  set width [ord::dbu_to_microns [$die dx]]
+  set height [ord::dbu_to_microns [$die dy]]
+  set stripes ""
+  for {set centre 0.016} {$centre < $width} {set centre [expr {$centre + 0.192}]} {
+    set x0 [expr {$centre + 0.048}]
+    set x1 [expr {min($centre + 0.192 - 0.048, $width)}]
+    if {$x1 > $x0} {
+      append stripes [format "     RECT  %.3f 0 %.3f %s ;\n" $x0 $x1 $height]
+    }
+  }
+  set file [open $out/buyo_cfr.lef]
+  set text [read $file]
+  close $file
+  if {![regsub {(\n    LAYER M7 ;\n)     RECT [^\n]*\n} $text "\\1$stripes" text]} {
+    error "views: no M7 blockage in the abstract"
+  }
+  set file [open $out/buyo_cfr.lef w]
+  puts -nonewline $file $text
+  close $file
+
+  # Netlist without taps, fill and decap cells
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/buyo_cfr.v
+  exit
+}
+
+# Timing views: constraints measured on the built tree, extracted wires
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/buyo_cfr_$::env(VIEW_CORNER).spef
+read_spef $out/buyo_cfr_$::env(VIEW_CORNER).spef
+
+report_worst_slack -max
+report_worst_slack -min
+
+# The model adds the clock's source latency itself.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name buyo_cfr_$::env(VIEW_CORNER) $out/buyo_cfr_$::env(VIEW_CORNER).lib

@@ -1,0 +1,4 @@
+module buyo_cfr (clk, in_valid);
+  input clk;
+  input in_valid;
+endmodule
