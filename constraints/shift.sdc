@@ -26,10 +26,23 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every port takes 30% of the shift period.
-set inputs [all_inputs -no_clocks]
+# Every port but the asynchronous reset takes 30% of the shift period.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "rst_n"} {
+    lappend inputs $port
+  }
+}
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# Asynchronous reset
+# rst_n is asynchronous to clk in shift too and reaches only the asynchronous
+# set of the reset synchronizer, which releases on the clock. The bound keeps
+# its wire short; a hold or removal check has no meaning for an asynchronous
+# assertion.
+set_max_delay -ignore_clock_latency 300 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
