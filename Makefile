@@ -16,7 +16,10 @@ include tools/sim.mk
 help:
 	@echo "make test        what CI runs: model tests, bench, function sign-off, flow, checks, early sign-off"
 	@echo "make function    sign-off of lock, design, bench, coverage and mutants"
-	@echo "make synth | floorplan | place | checks | place-picture"
+	@echo "make synth | floorplan | place | cts | grt | route | final | views   flow stages"
+	@echo "make checks      floorplan, scan, routed-track, clock, SLVT and cell-count checks"
+	@echo "make eqcheck     equivalence of the flow's last netlist with the RTL"
+	@echo "make place-picture | route-picture"
 	@echo "make early       sign-off's early checks on the placed design"
 	@echo "make signoff     the whole sign-off from a clean checkout (outside CI)"
 
@@ -29,7 +32,7 @@ function:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-test: model-test check-cases bench xprop xprop-demo function place checks early
+test: model-test check-cases bench xprop xprop-demo function checks early eqcheck
 
-signoff: checks
+signoff: checks eqcheck views
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
