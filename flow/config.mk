@@ -28,9 +28,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 # scan twin, and RVT. Scan flops stay free, so that repair can size them.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 
-# Floorplan: outline from scripts/outline.py, tracks without the reserved M7
+# Floorplan: the frozen outline, tracks without the reserved M7
 # tracks, scan swap, macros and the register-file fence, power grid.
--include $(FLOW_BUILD)/flow/outline.mk
+include $(FLOW_SCRIPTS)/outline.mk
 override export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2

@@ -31,7 +31,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(op
 
 # Inputs of each stage; a stage's stamp also covers the stamp before it.
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_TOOL_FILES)
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/buyo_cfr.v constraints/flow.sdc flow/config.mk scripts/outline.py \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/buyo_cfr.v constraints/flow.sdc flow/config.mk flow/outline.mk scripts/outline.py \
   flow/tracks.tcl flow/fastroute.tcl flow/pre_floorplan.tcl flow/floorplan.tcl flow/scan.tcl flow/plan.tcl \
   flow/macros.tcl flow/pdn.tcl flow/post_pdn.tcl flow/reserve.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/stitch.tcl flow/pins.tcl flow/region.tcl \
@@ -80,8 +80,9 @@ $(SYNTH_DIR)/cells_by_module.txt: $(SYNTH_DIR)/buyo_cfr.v scripts/cell_count.py
 	$(PYTHON) scripts/cell_count.py $< | tee $@.new
 	mv $@.new $@
 
-# Floorplan: the outline comes from the netlist, then the flow's floorplan
-# steps run from the imported netlist.
+# Floorplan: the outline is frozen in flow/outline.mk; outline.py still
+# writes the netlist's figures for the floorplan check. Then the flow's
+# floorplan steps run from the imported netlist.
 .PHONY: floorplan
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 

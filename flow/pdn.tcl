@@ -27,19 +27,24 @@ if {$m5_offset < 0} {
   set m5_offset [expr {$m5_offset + $m7_period}]
 }
 
-# M8 straps lie in the middle of the gaps between M6 pairs, so that their
-# stacks cross no M6 strap.
+# M8 straps lie in the gaps between M6 pairs, so that their stacks cross no
+# M6 strap. Every gap holds one VDD and one VSS strap, so each M5 strap is fed
+# every 5.4 um on both nets: M5 is the only vertical layer between the rails
+# and M8, and at a 21.6 um feed pitch its straps alone dropped 30 mV. The
+# straps are kept narrow because their stacks' M6 landings cut the M6 tracks
+# beneath them.
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
 set m6_pair_end [expr {$m6_offset + $m6_width / 2 + $m6_spacing + $m6_width}]
 set m6_next_start [expr {$m6_offset + $m6_pitch - $m6_width / 2}]
-set m8_width 1.6
-set m8_pitch [expr {4 * $m6_pitch}]
-set m8_offset [expr {($m6_pair_end + $m6_next_start) / 2}]
+set m8_width 0.64
+set m8_spacing 1.0
+set m8_pitch $m6_pitch
+set m8_offset [expr {($m6_pair_end + $m6_next_start - $m8_width - $m8_spacing) / 2}]
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set m9_offset 5.0
 
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
@@ -49,8 +54,8 @@ add_pdn_stripe -grid {top} -layer {M5} -width $m5_width -spacing $m5_spacing -pi
   -offset $m5_offset
 add_pdn_stripe -grid {top} -layer {M6} -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
   -offset $m6_offset
-add_pdn_stripe -grid {top} -layer {M8} -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-  -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid {top} -layer {M8} -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset $m8_offset
 add_pdn_stripe -grid {top} -layer {M9} -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid {top} -layers {M1 M2}

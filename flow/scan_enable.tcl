@@ -105,10 +105,10 @@ proc scan_enable_level {entries fanout cell_name label} {
     set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $part])}]
     set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $part])}]
     set name scan_enable_${label}_$index
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach entry $part {
       [lindex $entry 2] connect $net
@@ -134,13 +134,13 @@ proc scan_enable_branch {entries leaf_fanout leaf_cell label} {
 proc scan_enable_root {net port label tops} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::scan_enable_root_cell]
-  set root [odb::dbInst_create $block $master scan_enable_$label]
+  set root [odb::dbInst_create $block $master scan_enable_${label}_buffer]
   set core [$block getCoreArea]
   set x [expr {min(max([[$port getBBox] xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
   $root setLocation $x [$core yMin]
   $root setPlacementStatus PLACED
   [$root findITerm A] connect $net
-  set root_net [odb::dbNet_create $block scan_enable_$label]
+  set root_net [odb::dbNet_create $block scan_enable_${label}_net]
   [$root findITerm Y] connect $root_net
   foreach entry $tops {
     [lindex $entry 2] connect $root_net

@@ -42,6 +42,7 @@ Run   What changed                         Stage    WNS (ps)  TNS (ps)  Hold WNS
 27    run 24 again, SRAM check by branch   final    +9.8      0         +8.4      2         0     16,648     sram_clocks.rst
 28    run 27 again, settings' comments     final    +9.8      0         +8.4      2         0     16,648
 29    run 27 again, hook's comments        final    +9.8      0         +8.4      2         0     16,648
+30    M8 both nets in every M6 gap         final    +10.4     0         +4.7      6         0     16,667     power_grid.rst
 ====  ===================================  =======  ========  ========  ========  ========  ====  =========  ==============================
 
 Runs 1 and 2 had earlier RTL than runs 3 to 6, which share one copy of it.
@@ -51,6 +52,7 @@ set one iteration, on the same placement from run 11 on (run 15 moved the
 both changes, with an outline of 211.41 x 132.30 um derived from their
 netlist; runs 28 and 29 repeated run 27 because comments in the settings and
 in a hook changed, and gave the same figures. Hold of run 19 is sign-off's at
-FF (functional mode), that of runs 23, 24 and 27 to 29 the final report's at
-FF; run 22's was not kept. Slack of runs 25 and 26 comes from the timing
+FF (functional mode), that of runs 23, 24 and 27 to 30 the final report's at
+FF; run 22's was not kept. Run 30 is run 29 with M8 straps every 5.4 um
+and M9 straps every 10.8 um. Slack of runs 25 and 26 comes from the timing
 views' sessions at SS and FF.
