@@ -64,7 +64,8 @@ Routing and power
 The block routes signals on M2 to M7. Every third M7 track, counted from the
 die's west edge and starting with the first (64 nm pitch), is reserved for
 the SoC buses that cross the block, and the block draws nothing on it. M8 and
-M9 carry the block's power straps, and the power pins are on M9. The static
+M9 carry the block's power straps, and the power pins are M9 straps 1.6 um
+wide, each net's at a 10.8 um pitch, with VDD and VSS alternating. The static
 drop inside the block is held to the 3% a rail of the specification, so the
 top's own share of the drop budget must be agreed with it, because the two
 add.

@@ -435,3 +435,35 @@ SoC buses, so the block draws nothing on it. Power uses M1 and M2 rails, M5
 and M6 straps, and M8 and M9 straps with the power pins on M9. The static drop
 is at most 3% a rail (21 mV at 0.7 V), with each SRAM taken at 3 mW above its
 Liberty power.
+
+Sizes and margins
+-----------------
+
+The outline was derived from the first synthesis after the last RTL change
+(commit 2c85090) and then frozen:
+
+=================================  ==================================
+Figure                             Value
+=================================  ==================================
+Synthesized cells                  68,453 (with scan twins' areas)
+Cell area with scan flip-flops     12,213 um2
+SRAM area                          9 x 351 = 3,160 um2
+Core area at 58%                   (12,213 + 3,160) / 0.58 = 26,505 um2
+Core                               207.09 x 127.98 um
+Die, with a 2.16 um margin         211.41 x 132.30 um (1.598:1)
+=================================  ==================================
+
+The register file's region holds 14.7% of the core, under the third allowed.
+
+The period is 709 ps. Setup loses 21 ps of uncertainty and 5% of every cell
+and wire delay to on-chip variation, and a flip-flop's clock-to-output and
+setup at SS take about 90 ps, so about 560 ps remain for logic. That is why
+every multiplier has at least two stages and the widest three, and why every
+select that decides an operand is decoded into a register a cycle ahead. An
+SRAM's output goes straight into a flip-flop: its access time at SS with the
+10% derate of a typical-only view is about 240 ps.
+
+The power grid feeds M5 straps every 5.376 um from M8 straps in every gap
+between M6 pairs (5.4 um pitch), and M9 straps at 10.8 um carry the pins.
+The static drop at the workload's power is 0.88% (sign-off's ir check), with
+each SRAM counted at 3 mW above its Liberty power.

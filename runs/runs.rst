@@ -43,6 +43,7 @@ Run   What changed                         Stage    WNS (ps)  TNS (ps)  Hold WNS
 28    run 27 again, settings' comments     final    +9.8      0         +8.4      2         0     16,648
 29    run 27 again, hook's comments        final    +9.8      0         +8.4      2         0     16,648
 30    M8 both nets in every M6 gap         final    +10.4     0         +4.7      6         0     16,667     power_grid.rst
+31    run 30 in build/flow, signed off     final    +13.1     0         +4.3      6         0     16,667     signoff.rst
 ====  ===================================  =======  ========  ========  ========  ========  ====  =========  ==============================
 
 Runs 1 and 2 had earlier RTL than runs 3 to 6, which share one copy of it.
@@ -56,3 +57,6 @@ FF (functional mode), that of runs 23, 24 and 27 to 30 the final report's at
 FF; run 22's was not kept. Run 30 is run 29 with M8 straps every 5.4 um
 and M9 straps every 10.8 um. Slack of runs 25 and 26 comes from the timing
 views' sessions at SS and FF.
+Run 31 is the committed flow of 4968c55 on the RTL of 2c85090; its slack and
+hold are sign-off's (SS setup, FF hold, extracted afresh), and it gave SIGNOFF
+PASS.

@@ -1,0 +1,113 @@
+# Buyo-CFR
+
+Buyo-CFR is a peak-cancellation crest factor reduction engine for one transmit
+path. Samples whose magnitude exceeds a threshold and is a local maximum get a
+cancellation pulse, scaled by their excess, subtracted around them. The pulse
+is a weighted sum of up to eight per-carrier pulses, and the weights adapt per
+interval so that each carrier takes the distortion its EVM target allows. The
+block is hardened flat in ASAP7 at 1.41 GHz: one cancellation iteration
+(`ITERATIONS = 1`, set by the first synthesis count), nine 256x32 SRAMs, a
+6-read 1-write register file of which this size uses three read ports, and an
+adaptive pulse builder.
+
+<img src="runs/routed.png" alt="Routed layout" width="420">
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
+registers are in [doc/interface.rst](doc/interface.rst), the review findings in
+[doc/design_review.rst](doc/design_review.rst) and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst).
+
+## Targets and results
+
+Figures are from `signoff run signoff/buyo_cfr.toml` (SIGNOFF PASS) on the
+layout of commit 4968c55 with the RTL of commit 2c85090 (run 31 in
+[runs/runs.rst](runs/runs.rst), record [runs/signoff.rst](runs/signoff.rst)),
+and from the project's own checks on the same build.
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 709 ps | setup +13.1 ps (func), +283.7 ps (shift) | sign-off slack |
+| Hold at SS and FF, both modes | >= 0 | +4.3 ps at FF, +16.6 ps at SS | sign-off slack |
+| Throughput | 491.52 Msps | 491.52 Msps (`sample_msps`) | bench, workload run |
+| Adaptation loop | <= 640 cycles | 216 at the sustained cadence, 460 worst (input gap across a swap) | bench, `loop_cycles` |
+| Latency an iteration, same every run | <= 150 periods, spread 0 | 80, spread 0 | bench, `latency_periods`, `iterations` = 1 |
+| Static IR drop a rail | <= 3% | 0.88% (6.1 mV) | sign-off ir |
+| SLVT share | <= 25% | 7.2% of final cells | `make check-slvt` |
+| Starting utilization, outline | 58%, 1.6:1 east-west | 58.0%, 211.41 x 132.30 um (1.598:1) | `make check-floorplan` |
+| Register-file region | < 1/3 of core | 14.7% | `make check-floorplan` |
+| Pin edges, reserved M7 tracks, M2 to M7 | as specified | pass, placed and routed | `make checks` |
+| Port registers to mean clock arrival | <= 30 ps | 11.8 ps | sign-off clocks |
+| Scan | 16 chains, equal length | 16 chains | `make check-floorplan` |
+| Size | about 80,000 cells | 68,453 synthesized, 80,680 placed | sign-off size, placement |
+| DRC, LVS, router | clean | 0, pass, 0 | sign-off |
+| Coverage, mutants | 90%; 26/30, 14/20 | 100%; 29/30, 18/20 | sign-off |
+
+## Status
+
+The design is signed off: SIGNOFF PASS at the one level, on the layout built
+by `make final` from commit 4968c55, with the project's checks passing. Open
+points and the work that remains:
+
+- RTL freeze is declared at commit 2c85090. The outline is frozen in
+  `flow/outline.mk`: die 211.41 x 132.30 um (27,970 um2), core 207.09 x
+  127.98 um (26,503 um2).
+- `ITERATIONS` is 1, set by the first synthesis count (two iterations came to
+  96,571 synthesized and 102,661 placed cells against the planned 80,000;
+  [runs/first_synthesis.rst](runs/first_synthesis.rst)).
+- Three mutants survive within the bars. Each was traced and no test can
+  observe it: a reset of a register that reloads every cycle
+  (`u_adapter.select_square`), the valid bit of output queue entry 12, which
+  would matter only if the queue filled, and an extra clock edge to an idle
+  SRAM (`ce | rst` inverted).
+- The SRAMs have a typical-only Liberty view, so their paths, power and the
+  drop are estimates. Sign-off's DRC deck samples 62 of the die's 308
+  windows. Global route ends with 6 tracks of overflow, which detailed routing
+  clears (0 violations).
+- The hold margin at FF is thin (+4.3 ps, an SRAM write-data path).
+
+## Building and testing
+
+CI runs `.ci/run`, which calls the test command:
+
+    make test
+
+That runs the reference model's tests, the project's checks on their bad
+cases, the testbench in the simulator and in four states, the four-state reset
+check, sign-off of lock, design, bench, coverage and mutants, synthesis and
+the layout flow at full size through detailed routing and GDS, the project's
+floorplan, scan, routed-track, clock, SLVT and cell-count checks, sign-off's
+early checks on the placed design, and the equivalence check of the final
+netlist against the RTL.
+`make signoff` builds the whole flow to GDS and runs the full sign-off; it
+runs outside CI. `make help` lists the stages (`synth`, `floorplan`, `place`,
+`cts`, `route`, `final`, `views`, `checks`, `eqcheck`).
+
+Each stage keeps a stamp of its inputs' content in `build/` and runs again
+only when that content changes. `build/` may be a link to a cache folder.
+
+## Tools
+
+The project needs these installed tools:
+
+- `signoff`, the machine's sign-off command, configured in `signoff/`. Only
+  its SIGNOFF PASS counts as signed off.
+- The synthesis tool, the place-and-route tool, the four-state simulator and
+  the equivalence checker. Their versions, command lines and notes are in
+  [tools/](tools/README.rst); nothing outside `tools/` names them.
+- OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD (layout pictures),
+  Verilator, and Python 3 (model, case generator and the project's checks).
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level self-checking testbench, four-state reset check, SRAM model |
+| `model/` | bit-exact reference model, its tests, and the generator of `tests/cases/` |
+| `tests/cases/` | the bench's cases (generated), and bad inputs of the project's checks in `checks/` |
+| `constraints/` | SDC for the functional and shift modes and for the flow |
+| `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts and settings |
+| `scripts/` | the project's own checks, outline and pictures |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run table and records |
+| `tools/` | tool command lines and notes |
