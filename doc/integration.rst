@@ -5,7 +5,7 @@ Buyo-CFR is hardened flat as one block, ``buyo_cfr``, for one transmit path.
 The radio unit carries eight instances, one per path, each in the transmit
 path's row with the sample input on its west edge and the sample output on its
 east edge. This page gives what the top level needs beyond the interface
-specification (``doc/interface.rst``).
+specification.
 
 Views
 -----

@@ -4,7 +4,7 @@ Buyo-CFR interface
 The block has a sample input, a sample output and a 64-bit packet channel in
 each direction for configuration and status, all on ``clk``. Every input port
 goes straight into a flip-flop, and every output comes from one. Timing of
-events is given in edges, as in the specification (``doc/plan.rst``).
+events is given in edges, as in the specification.
 
 Ports
 -----

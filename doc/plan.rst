@@ -11,12 +11,12 @@ peaks behind.
 
 The block is one flat level, ``buyo_cfr``, in ASAP7 at 1.41 GHz (709 ps). It
 has one clock, ``clk``, one reset, ``rst_n``, and two modes, ``func`` and
-``shift``. The number of iterations is ``ITERATIONS`` in ``cfr_pkg`` (2, with 1
-to 3 accepted). The first full-size synthesis set it to 1, which comes
-nearest the planned 80,000 placed cells (run record on the first synthesis).
-Ports, packets and registers are given in the interface
-specification (``doc/interface.rst``). This document gives the function, the
-timing of every observable event, and the physical plan.
+``shift``. The number of iterations is ``ITERATIONS`` in ``cfr_pkg`` (2
+planned, 1 to 3 accepted). The first full-size synthesis set it to 1, which
+comes nearest the planned 80,000 placed cells (run record on the first
+synthesis). Ports, packets and registers are given in the interface
+specification. This document gives the function, the timing of every
+observable event, and the physical plan.
 
 Conventions
 -----------
