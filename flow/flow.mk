@@ -12,7 +12,8 @@
 #   make final        final DEF, netlist, parasitics and the merged GDS
 #   make views        abstract, netlist, parasitics and timing models  build/flow/views/
 #   make checks       floorplan and scan (placed and routed), clock tree, SLVT share,
-#                     cell count
+#                     cell count, the routed design's DRC, slack, placement, supply
+#                     and routing (check-flow)
 #   make check-cases  each check fails on its bad case in tests/cases/checks/
 #   make place-picture, route-picture   pictures of the layout in runs/
 
@@ -181,8 +182,8 @@ ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
 CLOCK_CORNERS = typical slow fast
 CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/clock_$(corner).tsv)
 
-.PHONY: checks check-floorplan check-routed check-clock check-slvt check-cells
-checks: check-floorplan check-routed check-clock check-slvt check-cells
+.PHONY: checks check-floorplan check-routed check-clock check-slvt check-cells check-flow
+checks: check-floorplan check-routed check-clock check-slvt check-cells check-flow
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --outline $(FLOW_DIR)/outline.json \
@@ -207,6 +208,13 @@ check-slvt: $(PLACED_DEF) $(FLOW_RESULTS)/6_final.gds
 
 check-cells: $(SYNTH_DIR)/buyo_cfr.v
 	$(PYTHON) scripts/cell_count.py $(SYNTH_DIR)/buyo_cfr.v > /dev/null
+
+# Router violations, final slack, and the placement, supply and routing
+# checks that flow/pre_final_report.tcl writes, less the items listed in
+# signoff/pending
+check-flow: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_flow.py --logs $(FLOW_DIR)/logs/asap7/buyo_cfr/base --reports $(FLOW_REPORTS) \
+	  --pending signoff/pending
 
 # Each check must fail on its bad case, and on an input it can't read.
 .PHONY: check-cases
