@@ -57,6 +57,7 @@ FF (functional mode), that of runs 23, 24 and 27 to 30 the final report's at
 FF; run 22's was not kept. Run 30 is run 29 with M8 straps every 5.4 um
 and M9 straps every 10.8 um. Slack of runs 25 and 26 comes from the timing
 views' sessions at SS and FF.
-Run 31 is the committed flow of 4968c55 on the RTL of 2c85090; its slack and
-hold are sign-off's (SS setup, FF hold, extracted afresh), and it gave SIGNOFF
-PASS.
+Run 31 is the committed flow of fb1af8d (4968c55's layout with a report step
+added to the final stage) on the RTL of 2c85090; its slack and hold are
+sign-off's (SS setup, FF hold, extracted afresh), and it gave SIGNOFF PASS,
+as 4968c55's layout had with the same figures.

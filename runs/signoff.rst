@@ -2,7 +2,7 @@ Sign-off
 ========
 
 ``signoff run signoff/buyo_cfr.toml --record`` on the layout that ``make
-final`` builds from commit 4968c55 (RTL of commit 2c85090, run 31 in
+final`` builds from commit fb1af8d (RTL of commit 2c85090, run 31 in
 the run table) ended in SIGNOFF PASS: 28 checks passed, and frozen, antenna,
 rebuilt, levels, faults and record had nothing to judge. The figures it
 recorded are in ``signoff.csv`` beside this file.

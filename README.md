@@ -20,7 +20,7 @@ integration in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Figures are from `signoff run signoff/buyo_cfr.toml` (SIGNOFF PASS) on the
-layout of commit 4968c55 with the RTL of commit 2c85090 (run 31 in
+layout of commit fb1af8d with the RTL of commit 2c85090 (run 31 in
 [runs/runs.rst](runs/runs.rst), record [runs/signoff.rst](runs/signoff.rst)),
 and from the project's own checks on the same build.
 
@@ -45,7 +45,7 @@ and from the project's own checks on the same build.
 ## Status
 
 The design is signed off: SIGNOFF PASS at the one level, on the layout built
-by `make final` from commit 4968c55, with the project's checks passing. Open
+by `make final` from commit fb1af8d, with the project's checks passing. Open
 points and the work that remains:
 
 - RTL freeze is declared at commit 2c85090. The outline is frozen in
