@@ -64,6 +64,10 @@ points and the work that remains:
   windows. Global route ends with 6 tracks of overflow, which detailed routing
   clears (0 violations).
 - The hold margin at FF is thin (+4.3 ps, an SRAM write-data path).
+- The project's scan-shift simulation through every chain of the final
+  netlist is not in the repository yet. The floorplan check counts 16 chains
+  of equal length on the placed and routed design, but no committed script
+  shifts a pattern through them.
 
 ## Building and testing
 
