@@ -10,6 +10,7 @@ SIGNOFF_OUT = build/signoff
 include flow/flow.mk
 include model/model.mk
 include tools/sim.mk
+include flow/scan.mk
 
 .PHONY: help test function early signoff
 
@@ -19,6 +20,7 @@ help:
 	@echo "make synth | floorplan | place | cts | grt | route | final | views   flow stages"
 	@echo "make checks      floorplan, scan, routed-track, clock, SLVT and cell-count checks"
 	@echo "make eqcheck     equivalence of the flow's last netlist with the RTL"
+	@echo "make scan-sim    scan shift of the final netlist | scan-sim-demo: the same on a cut chain"
 	@echo "make place-picture | route-picture"
 	@echo "make early       sign-off's early checks on the placed design"
 	@echo "make signoff     the whole sign-off from a clean checkout (outside CI)"
@@ -34,5 +36,5 @@ early: $(PLACED_DEF)
 
 test: model-test check-cases bench xprop xprop-demo function checks early eqcheck
 
-signoff: checks eqcheck views
+signoff: checks eqcheck views scan-sim scan-sim-demo
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full

@@ -37,7 +37,7 @@ and from the project's own checks on the same build.
 | Register-file region | < 1/3 of core | 14.7% | `make check-floorplan` |
 | Pin edges, reserved M7 tracks, M2 to M7 | as specified | pass, placed and routed | `make checks` |
 | Port registers to mean clock arrival | <= 30 ps | 11.8 ps | sign-off clocks |
-| Scan | 16 chains, equal length | 16 chains | `make check-floorplan` |
+| Scan | 16 chains, equal length | 16 chains of 1,068 to 1,069, every pattern returned | `make check-floorplan`, `make scan-sim` |
 | Size | about 80,000 cells | 68,453 synthesized, 80,680 placed | sign-off size, placement |
 | DRC, LVS, router | clean | 0, pass, 0 | sign-off |
 | Coverage, mutants | 90%; 26/30, 14/20 | 100%; 29/30, 18/20 | sign-off |
@@ -64,10 +64,9 @@ points and the work that remains:
   windows. Global route ends with 6 tracks of overflow, which detailed routing
   clears (0 violations).
 - The hold margin at FF is thin (+4.3 ps, an SRAM write-data path).
-- The project's scan-shift simulation through every chain of the final
-  netlist is not in the repository yet. The floorplan check counts 16 chains
-  of equal length on the placed and routed design, but no committed script
-  shifts a pattern through them.
+- The scan-shift simulation (`make scan-sim`, part of `make signoff`, not of
+  CI) runs the part of the final netlist that shifting depends on (27,085 of
+  80,689 cells), with a zero-delay model of the scan flip-flop of its own.
 
 ## Building and testing
 
