@@ -5,8 +5,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 80,000 placed cells with two iterations. This is a
-# ceiling at twice that, because synthesis settings alone move the count by half.
+# The statement of work estimates about 80,000 placed cells. This is a ceiling
+# at twice that, because synthesis settings alone move the count by half.
 cells = 160000
 
 [limits]
@@ -98,3 +98,9 @@ max = 150
 figure = "latency_spread_periods"
 value = "bench_max_latency_periods - bench_min_latency_periods"
 max = 0
+
+# Outline frozen at RTL freeze: 211.41 x 132.30 um die (1.598:1, long side
+# east-west), from 58% starting utilization of the core.
+[[goal]]
+figure = "die_area_um2"
+max = 27970
