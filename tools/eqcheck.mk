@@ -17,8 +17,8 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_
 EQ_LIST = $(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))
 comma = ,
 
-.PHONY: eqcheck
-eqcheck: $(FLOW_RESULTS)/6_final.gds tools/eqcheck.job scripts/drop_ports.py
+.PHONY: equivalence
+equivalence: $(FLOW_RESULTS)/6_final.gds tools/eqcheck.job scripts/drop_ports.py
 	test -n "$(realpath $(BUILD_DIR))"
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in

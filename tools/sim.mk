@@ -27,7 +27,7 @@ VERILATOR_DIR := $(SIM_BUILD)/verilator
 POPPY_DIR := $(SIM_BUILD)/poppy
 XPROP_DIR := $(SIM_BUILD)/xprop
 
-.PHONY: bench bench-poppy xprop xprop-demo sim-force
+.PHONY: bench bench-four-state xprop xprop-demo sim-force
 sim-force:
 
 # One run into $(1).log, with its verdict and wall time in $(1).time. The
@@ -67,7 +67,7 @@ $(POPPY_DIR)/%.run: $(RTL_FILES) $(BENCH_FILES) sim-force
 	$(call bench_run,$(POPPY_DIR)/$*,poppy sim -nospecify $(addprefix -I,$(RTL_INCLUDES)) $(SIM_MODELS) $(RTL_FILES) \
 	  $(BENCH_FILES) --top $(BENCH_TOP) --cache $(POPPY_DIR)/cache +test=$* +period_ns=$(PERIOD_NS))
 
-bench-poppy: $(addprefix $(POPPY_DIR)/,$(addsuffix .run,$(BENCH_RUNS)))
+bench-four-state: $(addprefix $(POPPY_DIR)/,$(addsuffix .run,$(BENCH_RUNS)))
 	$(call bench_summary,$(POPPY_DIR))
 
 # Four-state reset check. Poppy exits 1 on the check's errors.
