@@ -19,7 +19,7 @@ help:
 	@echo "make function    sign-off of lock, design, bench, coverage and mutants"
 	@echo "make synth | floorplan | place | cts | grt | route | final | views   flow stages"
 	@echo "make checks      floorplan, scan, routed-track, clock, SLVT and cell-count checks"
-	@echo "make eqcheck     equivalence of the flow's last netlist with the RTL"
+	@echo "make equivalence the flow's last netlist proved equal to the RTL"
 	@echo "make scan-sim    scan shift of the final netlist | scan-sim-demo: the same on a cut chain"
 	@echo "make place-picture | route-picture"
 	@echo "make early       sign-off's early checks on the placed design"
@@ -34,7 +34,7 @@ function:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-test: model-test check-cases bench xprop xprop-demo function checks early eqcheck
+test: model-test check-cases bench xprop xprop-demo function checks early equivalence
 
-signoff: checks eqcheck views scan-sim scan-sim-demo
+signoff: checks equivalence views scan-sim scan-sim-demo
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full

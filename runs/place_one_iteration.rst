@@ -9,7 +9,7 @@ with ideal clocks; placement repairs design rules, not timing.
 
 ========================================  ===================================
 Synthesized cells                         70,851 (14,459 flip-flops), 9 SRAMs
-Synthesis area (gatesyn)                  13,722.9 um2
+Synthesis area                            13,722.9 um2
 Die, core                                 208.12 x 129.87 um (1.602:1), 203.80 x 125.55 um
 Utilization at the start, after placing   58.0%, 60.1%
 Fence                                     14.7% of the core, 52.3% full

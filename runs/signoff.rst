@@ -58,4 +58,5 @@ Not covered by this run: the DRC deck ran on 62 of 308 windows (its own
 sampling); the SRAMs have a typical-only Liberty view, so paths through them,
 their power and the drop are estimates; the rtl check rests on random cycles
 for 1,868 of 51,913 compare points in the lanes' multipliers, where
-equivalence to the synthesized netlist is proved by equiv and by eqcheck.
+equivalence to the synthesized netlist is proved by sign-off's equiv check
+and by the project's equivalence check (``make equivalence``).

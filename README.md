@@ -83,7 +83,7 @@ early checks on the placed design, and the equivalence check of the final
 netlist against the RTL.
 `make signoff` builds the whole flow to GDS and runs the full sign-off; it
 runs outside CI. `make help` lists the stages (`synth`, `floorplan`, `place`,
-`cts`, `route`, `final`, `views`, `checks`, `eqcheck`).
+`cts`, `route`, `final`, `views`, `checks`, `equivalence`).
 
 Each stage keeps a stamp of its inputs' content in `build/` and runs again
 only when that content changes. `build/` may be a link to a cache folder.
