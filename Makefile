@@ -36,5 +36,5 @@ early: $(PLACED_DEF)
 
 test: model-test check-cases bench xprop xprop-demo function checks early equivalence
 
-signoff: checks equivalence views scan-sim scan-sim-demo
+signoff: checks equivalence views check-handoff-demo scan-sim scan-sim-demo
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full

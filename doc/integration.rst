@@ -23,7 +23,8 @@ Liberty, SS and FF   timing models written one corner a session, from
                      constraints without a driving cell
 Netlist              the routed netlist with scan stitched
 SPEF                 parasitics of the routed nets
-SDC                  the functional and shift constraints of ``constraints/``
+SDC, by mode         hand-off constraints, ``func`` and ``shift``, at SS and at
+and corner           FF, which stand alone (Hand-off constraints below)
 ===================  ========================================================
 
 Figures that rest on the SRAMs' typical-only Liberty view are estimates.
@@ -57,6 +58,52 @@ the block's registers. Every input goes straight into a flip-flop and every
 output comes from one, except ``pkt_out_ready``, which also reaches the next
 state of the ``pkt_out_valid`` register (interface specification, Packet
 output). The ports are driven by BUFx4_ASAP7_75t_R and loaded with 4 fF.
+
+Hand-off constraints
+--------------------
+
+The block's sign-off constraints count each port budget from the clock's
+arrival at one of its own flip-flops, the one nearest the mean arrival, and
+they need a helper of the sign-off tool to find it. The top has neither the
+helper nor the block's registers, so ``make views`` writes four files that
+need nothing else, ``buyo_cfr_func_slow.sdc``, ``buyo_cfr_func_fast.sdc``,
+``buyo_cfr_shift_slow.sdc`` and ``buyo_cfr_shift_fast.sdc``. Each holds the
+same clock, uncertainty, derates, drivers, loads and reset bound as the
+sign-off constraints of its mode, and gives every port budget as a plain
+delay against ``clk`` at the block's ``clk`` port.
+
+To turn a budget into a plain delay, the generator adds the clock's arrival
+at that flip-flop to each input delay and subtracts it from each output
+delay. The arrival is measured on the routed layout at each corner, early and
+late, and each bound takes the one that is harder on it. The header of each
+file names the flip-flop and the two figures. For the layout of this release
+they are:
+
+======  =================  ================
+Corner  Early arrival, ps  Late arrival, ps
+======  =================  ================
+SS      233.4              274.4
+FF      144.3              166.8
+======  =================  ================
+
+At SS, for example, the functional input budget of 290 ps becomes an input
+delay of 564.4 ps at most and 233.4 ps at least against ``clk`` at the port.
+
+The top uses these files in two ways. When it times the block from its
+Liberty views, the views already carry the same insertion delay, and the
+files serve as the budget that the top's own paths to and from the block's
+pins must meet, with the top's clock at the block's ``clk`` pin as the
+reference. When the top is timed flat, the files are not read, and the top's
+own constraints replace them. In both cases the top must deliver ``clk`` to
+the block's port with the skew it allows against its own registers.
+
+``make views`` reads each file alone against the routed block, with the
+extracted wires of its corner, and fails unless it is read without error and
+every port path meets. The port slack under the hand-off files is within
+3.4 ps of that under the sign-off constraints where it is larger, and up to
+17.5 ps smaller elsewhere, because the sign-off constraints share the clock
+path with the reference flip-flop and recover its common pessimism
+(runs/handoff_constraints.rst).
 
 Routing and power
 -----------------

@@ -10,7 +10,8 @@
 #   make grt          global route with repair at SS and FF
 #   make route        then detailed route and fill cells
 #   make final        final DEF, netlist, parasitics and the merged GDS
-#   make views        abstract, netlist, parasitics and timing models  build/flow/views/
+#   make views        abstract, netlist, parasitics, timing models and hand-off
+#                     constraints by mode and corner   build/flow/views/
 #   make checks       floorplan and scan (placed and routed), clock tree, SLVT share,
 #                     cell count, the routed design's DRC, slack, placement, supply
 #                     and routing (check-flow)
@@ -26,6 +27,9 @@ FLOW_REPORTS = $(FLOW_DIR)/reports/asap7/buyo_cfr/base
 PYTHON ?= python3
 
 include tools/tools.mk
+
+# The kit's platform, which scripts run outside the flow take from the environment
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -145,12 +149,15 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_2_rout
 # into every arc.
 VIEW_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS = slow fast
-VIEW_RUN = LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_DIR)/buyo_cfr.sdc VIEW_DIR=$(VIEW_DIR)
+VIEW_RUN = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_DIR)/buyo_cfr.sdc VIEW_DIR=$(VIEW_DIR)
 
-.PHONY: views
-views: $(VIEW_DIR)/buyo_cfr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/buyo_cfr_$(corner).lib)
+VIEW_MODES = func shift
+HANDOFF_SDC = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/buyo_cfr_$(mode)_$(corner).sdc))
+
+.PHONY: views check-handoff-demo
+views: $(VIEW_DIR)/buyo_cfr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/buyo_cfr_$(corner).lib) $(HANDOFF_SDC)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/buyo_cfr.gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
+	rm -f $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
 	ls -l $(VIEW_DIR)
 
 $(VIEW_DIR)/buyo_cfr.sdc: constraints/func.sdc
@@ -167,12 +174,44 @@ $(VIEW_DIR)/buyo_cfr_%.lib: $(FLOW_RESULTS)/6_final.gds flow/views.tcl $(VIEW_DI
 	grep -A1 "worst slack" $(VIEW_DIR)/timing_$*.log
 	test -f $@
 
+# Hand-off constraints by mode and corner: the sign-off constraints with the
+# port budgets as plain delays against clk, from the clock arrival that
+# sign-off counts them from. Each is then read alone against the routed block,
+# and its port paths must meet.
+$(VIEW_DIR)/clock_arrival_%.txt: $(VIEW_DIR)/buyo_cfr_%.lib constraints/func.sdc flow/views.tcl
+	$(VIEW_RUN) VIEW_SDC=constraints/func.sdc VIEW_KIND=arrival VIEW_CORNER=$* $(PNR_SCRIPT) flow/views.tcl \
+	  > $(VIEW_DIR)/arrival_$*.log 2>&1 || (tail -5 $(VIEW_DIR)/arrival_$*.log; exit 1)
+	test -s $@
+
+handoff_check = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=$(1) \
+  HANDOFF_SPEF=$(VIEW_DIR)/buyo_cfr_$(2).spef HANDOFF_CORNER=$(2) $(PNR_SCRIPT) scripts/check_handoff.tcl > $(3) 2>&1
+
+define handoff_rule
+$(VIEW_DIR)/buyo_cfr_$(1)_$(2).sdc: constraints/$(1).sdc $(VIEW_DIR)/clock_arrival_$(2).txt $(VIEW_DIR)/buyo_cfr.lef scripts/handoff_sdc.tcl scripts/check_handoff.tcl
+	tclsh scripts/handoff_sdc.tcl constraints/$(1).sdc $(1) $(if $(filter slow,$(2)),SS,FF) \
+	  $(VIEW_DIR)/clock_arrival_$(2).txt $(VIEW_DIR)/buyo_cfr.v $$@.new
+	@$$(call handoff_check,$$@.new,$(2),$(VIEW_DIR)/handoff_$(1)_$(2).log); status=$$$$?; \
+	  grep HANDOFF $(VIEW_DIR)/handoff_$(1)_$(2).log; test $$$$status -eq 0
+	mv $$@.new $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_rule,$(mode),$(corner)))))
+
+# The same check on a hand-off file that still sources a helper; passes only
+# when the check fails.
+check-handoff-demo: $(VIEW_DIR)/buyo_cfr_func_slow.sdc
+	mkdir -p $(VIEW_DIR)/demo
+	{ echo "source constraints_helper.tcl"; cat $<; } > $(VIEW_DIR)/demo/buyo_cfr_func_slow.sdc
+	@if $(call handoff_check,$(VIEW_DIR)/demo/buyo_cfr_func_slow.sdc,slow,$(VIEW_DIR)/demo/handoff.log); then \
+	  echo "check-handoff-demo: the check passed a file that sources a helper"; exit 1; \
+	fi; \
+	grep HANDOFF $(VIEW_DIR)/demo/handoff.log; echo "check-handoff-demo: the check failed on the bad file, as it must"
+
 # Setup paths of the placed design at SS, grouped by module
 .PHONY: place-report
 place-report: $(FLOW_DIR)/place_paths.txt
 
 $(FLOW_DIR)/place_paths.txt: $(FLOW_RESULTS)/3_place.def flow/report_paths.tcl
-	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_SDC=$(FLOW_RESULTS)/3_place.sdc REPORT_FILE=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb LAYOUT_SDC=$(FLOW_RESULTS)/3_place.sdc REPORT_FILE=$@ \
 	  $(PNR_SCRIPT) flow/report_paths.tcl > $(FLOW_DIR)/place_paths.log 2>&1
 	head -30 $@
 
@@ -197,7 +236,7 @@ check-routed: $(FLOW_RESULTS)/6_final.gds
 
 # Clock arrival and slew at the registers of the post-tree design, by corner
 $(FLOW_DIR)/clock_%.tsv: $(FLOW_RESULTS)/4_cts.def scripts/clock_report.tcl flow/parasitics.tcl constraints/flow.sdc
-	LAYOUT_ODB=$(FLOW_RESULTS)/4_cts.odb CLOCK_CORNER=$* REPORT_FILE=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/4_cts.odb CLOCK_CORNER=$* REPORT_FILE=$@ \
 	  $(PNR_SCRIPT) scripts/clock_report.tcl > $(FLOW_DIR)/clock_$*.log 2>&1
 
 check-clock: $(CLOCK_TABLES)

@@ -1,6 +1,6 @@
 # Setup paths of a placed design at SS, by endpoint, with the module of each
-# end. Run with LAYOUT_ODB, LAYOUT_SDC and REPORT_FILE in the environment.
-set platform /opt/orfs/flow/platforms/asap7
+# end. Run with PLATFORM_DIR, LAYOUT_ODB, LAYOUT_SDC and REPORT_FILE in the environment.
+set platform $::env(PLATFORM_DIR)
 foreach vt {LVT RVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
     read_liberty $lib

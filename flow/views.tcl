@@ -1,9 +1,9 @@
 # Hand-off views of the routed block. One session makes the abstract, and one
 # session for each corner makes its parasitics and timing model, because with
 # several corners loaded every model gets the slow clock-to-output.
-# Environment: VIEW_KIND (abstract or timing), VIEW_CORNER (slow or fast),
-# VIEW_SDC, VIEW_DIR, LAYOUT_ODB.
-set platform /opt/orfs/flow/platforms/asap7
+# Environment: VIEW_KIND (abstract, timing or arrival), VIEW_CORNER (slow or fast),
+# VIEW_SDC, VIEW_DIR, LAYOUT_ODB, PLATFORM_DIR.
+set platform $::env(PLATFORM_DIR)
 set kind $::env(VIEW_KIND)
 set out $::env(VIEW_DIR)
 
@@ -65,6 +65,26 @@ if {$kind eq "abstract"} {
     }
   }
   write_verilog -remove_cells $physical $out/buyo_cfr.v
+  exit
+}
+
+# Clock arrival for the hand-off constraints: early and late at the register
+# that the sign-off constraints count port budgets from, the one nearest the
+# mean arrival, with the parasitics that the timing session wrote
+if {$kind eq "arrival"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $out/buyo_cfr_$::env(VIEW_CORNER).spef
+  set reference [dict get [at_mean_arrival clk] -reference_pin]
+  with_output_to_variable text [list report_arrival -digits 3 $reference]
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "views: no clock arrival at [get_full_name $reference]"
+  }
+  set file [open $out/clock_arrival_$::env(VIEW_CORNER).txt w]
+  puts $file "$early $late [get_full_name $reference]"
+  close $file
+  utl::info FLW 961 "Views: clock arrival $early to $late ps at [get_full_name $reference]."
   exit
 }
 

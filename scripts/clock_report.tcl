@@ -1,8 +1,8 @@
 # Clock arrival and slew at every register clock pin of a post-tree layout,
 # at one corner, as a table for scripts/check_clock.py. Run by the layout tool
-# with LAYOUT_ODB, CLOCK_CORNER (typical, slow or fast) and REPORT_FILE in the
+# with PLATFORM_DIR, LAYOUT_ODB, CLOCK_CORNER (typical, slow or fast) and REPORT_FILE in the
 # environment, from the repository root.
-set platform /opt/orfs/flow/platforms/asap7
+set platform $::env(PLATFORM_DIR)
 set corner $::env(CLOCK_CORNER)
 set tag [dict get {typical TT slow SS fast FF} $corner]
 
@@ -20,7 +20,6 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set ::env(PLATFORM_DIR) $platform
 source flow/parasitics.tcl
 estimate_parasitics -placement
 
