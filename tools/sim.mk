@@ -3,6 +3,7 @@
 
 SIM_BUILD ?= build/bench
 SIM_JOBS ?= 8
+PYTHON ?= python3
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1) 2>/dev/null)
 ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(call design_field,files)
@@ -27,7 +28,7 @@ VERILATOR_DIR := $(SIM_BUILD)/verilator
 POPPY_DIR := $(SIM_BUILD)/poppy
 XPROP_DIR := $(SIM_BUILD)/xprop
 
-.PHONY: bench bench-four-state xprop xprop-demo sim-force
+.PHONY: bench bench-iterations2 bench-four-state xprop xprop-demo sim-force
 sim-force:
 
 # One run into $(1).log, with its verdict and wall time in $(1).time. The
@@ -38,27 +39,55 @@ define bench_run
 	printf '%-14s %-12s %8d ms\n' $(notdir $(1)) "$$verdict" $$(( (end - start) / 1000000 )) | tee $(1).time
 endef
 
-# Summary of the runs in $(1), failing unless every one passed
+# Summary of the runs $(2) in $(1), by default the bench's runs, failing
+# unless every one passed
 define bench_summary
-	@cat $(addprefix $(1)/,$(addsuffix .time,$(BENCH_RUNS))) \
+	@cat $(addprefix $(1)/,$(addsuffix .time,$(or $(2),$(BENCH_RUNS)))) \
 	  | awk '{ total += $$(NF - 1) } $$2 != "BENCH" || $$3 != "PASS" { failed++ } \
 	         END { printf "%d runs, %d failed, %.1f s\n", NR, failed, total / 1000; exit failed > 0 }'
 endef
 
-# Verilator, with the options that sign-off builds the bench with
-$(VERILATOR_DIR)/bench: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
+# Verilator into $(1), with the options that sign-off builds the bench with
+# and the extra options $(2)
+define verilator_bench
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
-	mkdir -p $(VERILATOR_DIR)
+	mkdir -p $(1)
 	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal \
-	  -j $(SIM_JOBS) $(addprefix -I,$(RTL_INCLUDES)) \
-	  --top-module $(BENCH_TOP) -Mdir $(VERILATOR_DIR) -o bench $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-	  > $(VERILATOR_DIR)/build.log 2>&1 || { tail -n 20 $(VERILATOR_DIR)/build.log; exit 1; }
+	  -j $(SIM_JOBS) $(addprefix -I,$(RTL_INCLUDES)) $(2) \
+	  --top-module $(BENCH_TOP) -Mdir $(1) -o bench $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
+$(VERILATOR_DIR)/bench: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
+	$(call verilator_bench,$(VERILATOR_DIR))
 
 $(VERILATOR_DIR)/%.run: $(VERILATOR_DIR)/bench sim-force
 	$(call bench_run,$(VERILATOR_DIR)/$*,$(VERILATOR_DIR)/bench +test=$* +period_ns=$(PERIOD_NS))
 
 bench: $(addprefix $(VERILATOR_DIR)/,$(addsuffix .run,$(BENCH_RUNS)))
 	$(call bench_summary,$(VERILATOR_DIR))
+
+# Two iterations, on cases that the model writes for that size. The runs
+# give both iterations dense peaks, drops, saturation and a reset, with swaps
+# at every frame phase.
+ITERATIONS2_DIR := $(SIM_BUILD)/verilator_iter2
+ITERATIONS2_CASES := $(SIM_BUILD)/cases_iter2
+ITERATIONS2_RUNS := dense_close slots_full sparse_close saturation reset_mid
+
+# Kept between runs: make would otherwise delete them as intermediate files
+.PRECIOUS: $(ITERATIONS2_CASES)/%/params.hex
+$(ITERATIONS2_CASES)/%/params.hex: model/gen_cases.py model/cfr_model.py
+	$(PYTHON) model/gen_cases.py --iterations 2 --out $(ITERATIONS2_CASES) $*
+
+$(ITERATIONS2_DIR)/bench: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
+	$(call verilator_bench,$(ITERATIONS2_DIR),-DCFR_ITERATIONS=2)
+
+$(ITERATIONS2_DIR)/%.run: $(ITERATIONS2_DIR)/bench $(ITERATIONS2_CASES)/%/params.hex sim-force
+	$(call bench_run,$(ITERATIONS2_DIR)/$*,$(ITERATIONS2_DIR)/bench +test=$* +cases=$(ITERATIONS2_CASES) \
+	  +period_ns=$(PERIOD_NS))
+
+bench-iterations2: $(addprefix $(ITERATIONS2_DIR)/,$(addsuffix .run,$(ITERATIONS2_RUNS)))
+	$(call bench_summary,$(ITERATIONS2_DIR),$(ITERATIONS2_RUNS))
 
 # Poppy, in four states
 $(POPPY_DIR)/%.run: $(RTL_FILES) $(BENCH_FILES) sim-force
