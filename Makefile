@@ -16,6 +16,7 @@ include flow/scan.mk
 
 help:
 	@echo "make test        what CI runs: model tests, bench, function sign-off, flow, checks, early sign-off"
+	@echo "make bench-iterations2   the testbench at two iterations on the model's cases for that size"
 	@echo "make function    sign-off of lock, design, bench, coverage and mutants"
 	@echo "make synth | floorplan | place | cts | grt | route | final | views   flow stages"
 	@echo "make checks      floorplan, scan, routed-track, clock, SLVT and cell-count checks"
@@ -34,7 +35,7 @@ function:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-test: model-test check-cases bench xprop xprop-demo function checks early equivalence
+test: model-test check-cases bench bench-iterations2 xprop xprop-demo function checks early equivalence
 
 signoff: checks equivalence views check-handoff-demo scan-sim scan-sim-demo
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full

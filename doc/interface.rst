@@ -67,6 +67,20 @@ output register that drives ``pkt_out_data`` is not one of the 32 entries.
 The update window covers the builder's use of the pulse SRAMs and the
 writing of the status packet, so that no packet word waits inside the block.
 
+The queue never holds more than 30 words. A word is accepted only while
+``pkt_in_ready`` is high, which needs at most 16 words in the queue after the
+edge before. The reads accepted at that edge and at the two before it may
+still have to enter, so reads alone bring the queue to at most 19 words. The
+only other words are the eleven of an interval status, and at most one status
+is outstanding. Its closing word was accepted under the same rule, its words
+enter from ``e + 160`` to ``e + 180`` while no word is accepted from ``e + 80``
+to ``e + 180``, and a close accepted before the update ends is skipped and
+sends no status. That gives 16 + 3 + 11 = 30, reached when reads are streamed
+after a close while ``pkt_out_ready`` is low. The write pointer therefore never
+comes round to an entry that still holds a word, and a stray write into the
+entry under the write pointer, in a cycle that stores nothing, cannot be seen
+at the ports (run record on output queue entry 12).
+
 Packet output
 -------------
 

@@ -14,7 +14,10 @@ has one clock, ``clk``, one reset, ``rst_n``, and two modes, ``func`` and
 ``shift``. The number of iterations is ``ITERATIONS`` in ``cfr_pkg`` (2
 planned, 1 to 3 accepted). The first full-size synthesis set it to 1, which
 comes nearest the planned 80,000 placed cells (run record on the first
-synthesis). Ports, packets and registers are given in the interface
+synthesis). A build can choose another count with the define
+``CFR_ITERATIONS``, without editing the package. The layout is built at 1,
+and the testbench also runs at 2 on the model's cases for that size (run
+record on two iterations). Ports, packets and registers are given in the interface
 specification. This document gives the function, the timing of every
 observable event, and the physical plan.
 
@@ -372,11 +375,24 @@ With one iteration ``D = 79``. A sample accepted at edge ``a(n)`` leaves at
 edge ``a(n + 79) + 1``, and ``out_valid`` is seen high at edge
 ``a(n + 79) + 2``. At the peak rate that is 160 cycles, or 80 sample periods.
 The loop at the sustained cadence is at most ``200 + 3 + 3 * 4 + 2 = 217``
-cycles. Two iterations would give 159 periods and 454 cycles. With three the same
-constants give ``200 + 3 + 3 * 162 + 2 = 691`` cycles, over the 640 allowed,
-so ``ITERATIONS = 3`` would need shorter iterations or an earlier swap. An
-input gap across a swap lengthens the loop by the gap, because the frames
-that carry the new pulse to the output wait for samples.
+cycles. Two iterations would give 159 periods and 454 cycles. An input gap
+across a swap lengthens the loop by the gap, because the frames that carry the
+new pulse to the output wait for samples.
+
+With three iterations the same constants give ``200 + 3 + 3 * 162 + 2 = 691``
+cycles, over the 640 allowed, so ``ITERATIONS = 3`` misses the loop. The
+reason is the definition of the loop's end: the first sample whose every
+iteration reads the new bank must enter the first iteration 63 frames and
+``A`` before the swap frame and then pass all three iterations, so the swap
+frame to output step grows by two iterations' delay (2 x 79 frames, 474
+cycles at the sustained cadence) over the one-iteration figure. Meeting 640
+would take 51 cycles less. The swap cannot move earlier as it stands, since
+the builder writes its last tap at ``e + 155`` and the status packet follows.
+A builder that writes two taps a cycle would end near ``e + 124`` and allow a
+``SWAP_CYCLES`` of 149 or less, which meets the loop (``149 + 491 = 640``).
+Shorter iterations help less, because the half pulse of 63 frames is fixed
+by the pulse length and each frame taken from ``A`` saves 6 cycles, so ``A``
+would have to fall from 12 to 3 frames.
 
 Clocking, reset and test
 ------------------------

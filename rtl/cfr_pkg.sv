@@ -2,7 +2,11 @@
 package cfr_pkg;
 
   // Sizing parameter, 1 to 3
+`ifdef CFR_ITERATIONS
+  localparam int ITERATIONS = `CFR_ITERATIONS;
+`else
   localparam int ITERATIONS = 1;
+`endif
 
   // Frame timing, in sample frames
   localparam int HALF_PULSE = 63;

@@ -13,6 +13,9 @@ module buyo_cfr_tb;
   localparam logic [15:0] ID_ADDRESS = 16'h0002;
   localparam logic [7:0] READ_RESPONSE = 8'h82;
 
+  // Iterations of the design as built
+  localparam int ITERATIONS = cfr_pkg::ITERATIONS;
+
   // Bench sizes
   localparam int MAX_SAMPLES = 1 << 17;
   localparam int MAX_WORDS = 1 << 14;
@@ -176,12 +179,17 @@ module buyo_cfr_tb;
   // Case loading
   task automatic load_case();
     int index;
+    string case_root;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       case_error("no +test=NAME given");
       return;
     end
-    case_dir = {"tests/cases/", test_name, "/"};
+    if (!$value$plusargs("cases=%s", case_root) || case_root.len() == 0)
+      case_root = "tests/cases/";
+    if (case_root[case_root.len()-1] != "/")
+      case_root = {case_root, "/"};
+    case_dir = {case_root, test_name, "/"};
     foreach (params[i]) params[i] = EMPTY;
     foreach (samples[i]) samples[i] = EMPTY;
     foreach (packets[i]) packets[i] = EMPTY;
@@ -211,6 +219,13 @@ module buyo_cfr_tb;
     pattern_samples = int'(params[10]);
     update_count = int'(params[11]);
     expected_iterations = int'(params[12]);
+
+    // Cases of another size
+    if (expected_iterations != ITERATIONS) begin
+      case_error($sformatf("ITERATIONS is %0d in the case and %0d in the design",
+                           expected_iterations, ITERATIONS));
+      return;
+    end
 
     if (sample_count >= MAX_SAMPLES || out_count >= MAX_SAMPLES || word_count >= MAX_WORDS
         || pkt_count >= MAX_WORDS || update_count >= MAX_UPDATES) begin
@@ -535,8 +550,8 @@ module buyo_cfr_tb;
       mismatch("no read response of the ID register, so the iteration count is unknown");
     end else begin
       $display("FIGURE iterations %0d", iterations);
-      if (iterations != expected_iterations)
-        mismatch($sformatf("ID gives %0d iterations, the case expects %0d", iterations, expected_iterations));
+      if (iterations != ITERATIONS)
+        mismatch($sformatf("ID gives %0d iterations, the design is built with %0d", iterations, ITERATIONS));
     end
 
     if (!latency_set) begin
@@ -548,9 +563,9 @@ module buyo_cfr_tb;
         $display("FIGURE latency_periods %0d.5", (2 * latency_depth + latency_offset) / 2);
       if (latency_offset != K_OUT + 1)
         mismatch($sformatf("outputs are seen %0d edges after their frame starts, not %0d", latency_offset, K_OUT + 1));
-      if (iterations_seen && latency_depth != ITERATION_DELAY * iterations)
+      if (latency_depth != ITERATION_DELAY * ITERATIONS)
         mismatch($sformatf("outputs leave %0d frames after their input, not %0d for %0d iterations",
-                           latency_depth, ITERATION_DELAY * iterations, iterations));
+                           latency_depth, ITERATION_DELAY * ITERATIONS, ITERATIONS));
     end
 
     // Adaptation loop, from the observed closing words
