@@ -38,4 +38,4 @@ early: $(PLACED_DEF)
 test: model-test check-cases bench bench-iterations2 xprop xprop-demo function checks early equivalence
 
 signoff: checks equivalence views check-handoff-demo scan-sim scan-sim-demo
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full
