@@ -19,7 +19,9 @@ help:
 	@echo "make bench-iterations2   the testbench at two iterations on the model's cases for that size"
 	@echo "make function    sign-off of lock, design, bench, coverage and mutants"
 	@echo "make synth | floorplan | place | cts | grt | route | final | views   flow stages"
-	@echo "make checks      floorplan, scan, routed-track, clock, SLVT and cell-count checks"
+	@echo "make checks      floorplan, lane, scan, routed-track, clock, SLVT and cell-count checks"
+	@echo "make check-floorplan-demo   the floorplan check on a placement with a lane moved away"
+	@echo "make module-picture   placed picture with the datapath modules coloured"
 	@echo "make equivalence the flow's last netlist proved equal to the RTL"
 	@echo "make scan-sim    scan shift of the final netlist | scan-sim-demo: the same on a cut chain"
 	@echo "make place-picture | route-picture"
@@ -35,7 +37,7 @@ function:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-test: model-test check-cases bench bench-iterations2 xprop xprop-demo function checks early equivalence
+test: model-test check-cases bench bench-iterations2 xprop xprop-demo function checks check-floorplan-demo early equivalence
 
 signoff: checks equivalence views check-handoff-demo scan-sim scan-sim-demo
 	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full

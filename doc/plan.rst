@@ -423,27 +423,63 @@ multicycle path. The only exception is the bound on the asynchronous reset.
 Floorplan
 ---------
 
-Sample data runs west to east and pulse data north to south:
+Sample data runs west to east and pulse data north to south. The built design
+has one iteration, and run 33 placed it like this:
 
 ::
 
-     north  | pkt, cfg |  8 pulse SRAMs in mirrored pairs |             |
-            | adapter  |  builder                        |             |
-     west   |----------+--------+------------+-----------+-------------| east
-     pins   | in regs  | iter 0 | register   | iter 1    | combiner 1  | out
-            | det 0    | lanes  | file       | det,lanes | out regs    | pins
-            | alloc 0  | comb 0 | (region)   |           |             |
-     south  | [delay line 0]    | clk, rst_n, scan        | [delay 1]   |
+                  north: pulse SRAMs flush with the edge
+           +------------+----------------------------------+------------+
+           | packets,   | 8 pulse SRAMs in mirrored pairs, | builder    |
+           | config     | pulse store in the channels      |            |
+    west   +------------+-------+--------------+-----------+------------+  east
+    pins   | detector,  |adapter| register     | lane 1    | combiner,  |  pins
+    in,    | in regs    |       | file (fence, | lane 0    | out regs   |  out
+    pkt    |            |       | 3 read ports)| lane 2    |            |
+           |[delay line]|       |              | (fence)   |            |
+           +------------+-------+--------------+-----------+------------+
+                  south: clk, rst_n, scan
+
+.. figure:: ../runs/placed_modules.png
+
+   Run 33's placed design with the cells of the lanes, the detector, the
+   combiner, the delay line, the read ports and the pulse SRAMs coloured.
+
+The detector also fills a strip along the south edge under the register
+file's fence and part of the south-east corner. The three lanes lie in their
+own fence against the register file's east side, and the combiner lies east
+of them, toward the outputs.
 
 The core is the synthesized cell area, with scan flip-flops, plus the SRAMs
-(eight pulse SRAMs and one delay line an iteration, 351 um2 each), at 58% utilization, in a 1.6:1 outline with the long
-side east-west. The eight pulse SRAMs sit flush with the north core edge, and
-the delay-line SRAMs flush with the south edge under their iterations. The
-register file and its read-port logic lie in an exclusive region under a third
-of the core beside the lanes (between two iterations' lanes when there are
-two), at about
-50% utilization inside, and the clock and repair buffers that drive its pins
-join the region before each legalization.
+(eight pulse SRAMs and one delay line an iteration, 351 um2 each), at 58%
+utilization, in a 1.6:1 outline with the long side east-west. The scripts find
+the macros and the register file by name and place them by one rule for one
+to three iterations:
+
+- The eight pulse SRAMs sit flush with the north core edge in four mirrored
+  pairs, centred east-west, with 14 um channels between pairs.
+- Iteration 1's delay line sits in the south-west corner with its pins facing
+  east, and the last iteration's in the south-east corner facing west. With
+  three iterations the middle one sits at the centre of the south edge.
+- The register file and its read ports lie in an exclusive fence, centred
+  east-west, from 30 rows above the south core edge to 12 um below the pulse SRAMs,
+  and as wide as 50% utilization inside needs. It must stay under a third of
+  the core. The clock and repair buffers that drive its pins join it before
+  each legalization.
+- The lanes lie in exclusive fences against the register file's fence, from
+  the south core edge to the top of the register file's fence, and as deep as
+  58% utilization inside needs. With one iteration its three lanes lie on the
+  east side, toward the combiner and the outputs. With two, iteration 1's
+  lanes lie on the west side and iteration 2's on the east side, with the
+  detectors to the west and the last combiner to the east. With three, the
+  first iteration's lanes lie west and the other two iterations' east. The
+  buffers that drive a lane fence's pins join it as they join the register
+  file's.
+
+Note that with three iterations the middle delay line (42 um tall) would sit
+under the register file's fence, which starts 8 um above the south edge, and
+under the lane fences, which reach the south edge. The scripts do not handle
+that case yet, and it has never been built.
 
 Signals route on M2 to M7. M7 has a 64 nm pitch, and every third M7 track,
 counted from the die's west edge and starting with the first, is reserved for
@@ -456,7 +492,8 @@ Sizes and margins
 -----------------
 
 The outline was derived from the first synthesis after the last RTL change
-(commit 2c85090) and then frozen:
+(commit 2c85090) and then frozen. The last row, the lanes' reach from the
+register-file fence, is derived below.
 
 =================================  ==================================
 Figure                             Value
@@ -467,9 +504,9 @@ SRAM area                          9 x 351 = 3,160 um2
 Core area at 58%                   (12,213 + 3,160) / 0.58 = 26,505 um2
 Core                               207.09 x 127.98 um
 Die, with a 2.16 um margin         211.41 x 132.30 um (1.598:1)
+Lane reach from the fence          3 x 563 um2 / 0.62 / 65.6 um = 41.5 um,
+                                   with half of every lane's cells within it
 =================================  ==================================
-
-The register file's region holds 14.7% of the core, under the third allowed.
 
 The period is 709 ps. Setup loses 21 ps of uncertainty and 5% of every cell
 and wire delay to on-chip variation, and a flip-flop's clock-to-output and
@@ -478,6 +515,46 @@ every multiplier has at least two stages and the widest three, and why every
 select that decides an operand is decoded into a register a cycle ahead. An
 SRAM's output goes straight into a flip-flop: its access time at SS with the
 10% derate of a typical-only view is about 240 ps.
+
+The register file's fence is 59.6 x 65.6 um, 14.8% of the core, under the
+third allowed. The lanes' fence beside it is 39.6 x 73.7 um.
+
+A lane's operand register takes its 24-bit word from its read port's AND-OR
+tree in one cycle, so the wire from the tree's last gate to that register is
+what the floorplan adds to the read. With the margins above and 33 ps of setup
+for these flip-flops, the word must arrive within about 624 ps. In run 31's
+placement, timed at SS with placement parasitics, the select register and the
+tree take 484 ps to the last gate for the median of the 72 read bits and 583
+ps for the slowest, and the last gate (an INVx1 for 67 of them) adds 15 ps
+plus 0.82 ps per um of wire. The slowest bit therefore drives about 32 um of
+wire without repair and the median bit about 150 um. That would allow a lane
+almost anywhere in the core, so we take the reach from the lanes' size
+instead. One side of the fence holds three lanes with one or two iterations
+and five with three, and three lanes of 563 um2 at the placement density of
+0.62 fill a strip 41.5 um deep along the fence's 65.6 um side. An operand
+register at the strip's far edge is about 53 um of wire from a last gate 11 um
+inside the fence (the median), which leaves the median bit about 80 ps. A lane
+lies beside the fence when at least half of its cells lie within the reach,
+counted by the Manhattan distance from each cell's centre to the fence, so
+that its median cell is in the strip. The floorplan check derives the reach
+from the placed design and the flow's density.
+
+With the lanes left to the placer (run 31), lanes 0 and 1 lay against the
+fence's east side and lane 2 east of them, beside the combiner. Its read paths
+still closed, with at least 92.7 ps of setup slack at SS in that run's
+sign-off, but only 2% of its cells lay within the reach (median 62.2 um), so
+the lanes now have fences of their own (Floorplan above, run record on the
+lane fences). Run 33's placed design gives:
+
+=====  ===================  ===============  ==========================
+Lane   Cells within reach   Median distance  Farthest operand register
+=====  ===================  ===============  ==========================
+0      100% of 3,600        20.2 um          32.3 um
+1      100% of 3,609        19.5 um          34.9 um
+2      99% of 3,613         22.2 um          38.1 um
+=====  ===================  ===============  ==========================
+
+The routed database gives the same verdicts, with a reach of 41.3 um.
 
 The power grid feeds M5 straps every 5.376 um from M8 straps in every gap
 between M6 pairs (5.4 um pitch), and M9 straps at 10.8 um carry the pins.

@@ -16,7 +16,8 @@
 #                     cell count, the routed design's DRC, slack, placement, supply
 #                     and routing (check-flow)
 #   make check-cases  each check fails on its bad case in tests/cases/checks/
-#   make place-picture, route-picture   pictures of the layout in runs/
+#   make check-floorplan-demo   the lane check fails on a lane moved away from the fence
+#   make place-picture, route-picture, module-picture   pictures of the layout in runs/
 
 BUILD_DIR ?= build
 SYNTH_DIR = $(BUILD_DIR)/synth
@@ -30,6 +31,7 @@ include tools/tools.mk
 
 # The kit's platform, which scripts run outside the flow take from the environment
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
 
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -228,6 +230,37 @@ check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --outline $(FLOW_DIR)/outline.json \
 	  --config flow/config.mk --netlist $(SYNTH_DIR)/buyo_cfr.v
 
+# The lane check must fail on a copy of the placed DEF whose lane 0 is
+# squeezed into the north-west corner (clear of the pulse SRAMs, 60 um from
+# the fence), and every other verdict must stay as it is on the placed DEF,
+# but for the lane fence's, which the moved cells leave.
+FLOORPLAN_DEMO_DIR = $(BUILD_DIR)/floorplan_demo
+FLOORPLAN_DEMO_LANE = 0
+FLOORPLAN_DEMO_BOX = 6 100 40 126
+FLOORPLAN_DEMO_LINE = lane g_iter\[0\]\.g_lane\[$(FLOORPLAN_DEMO_LANE)\]
+floorplan_verdicts = grep -E '^.{28} (PASS|FAIL) ' $(1) | grep -v -E '^($(FLOORPLAN_DEMO_LINE) |lane_fence_)' | cut -c1-34
+
+.PHONY: check-floorplan-demo
+check-floorplan-demo: $(PLACED_DEF)
+	mkdir -p $(FLOORPLAN_DEMO_DIR)
+	$(PYTHON) scripts/move_lane.py $(PLACED_DEF) $(FLOORPLAN_DEMO_DIR)/moved_lane.def \
+	  --lane 'g_iter[0].u_iteration.g_lane[$(FLOORPLAN_DEMO_LANE)]' --box $(FLOORPLAN_DEMO_BOX)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --netlist $(SYNTH_DIR)/buyo_cfr.v > $(FLOORPLAN_DEMO_DIR)/placed.log || true
+	@if $(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEMO_DIR)/moved_lane.def --config flow/config.mk \
+	    --netlist $(SYNTH_DIR)/buyo_cfr.v > $(FLOORPLAN_DEMO_DIR)/moved.log; then \
+	  echo "check-floorplan-demo: the check passed a placement with lane $(FLOORPLAN_DEMO_LANE) moved away"; exit 1; \
+	fi; \
+	grep -E '^$(FLOORPLAN_DEMO_LINE) +PASS' $(FLOORPLAN_DEMO_DIR)/placed.log \
+	  || { echo "check-floorplan-demo: lane $(FLOORPLAN_DEMO_LANE) does not pass on the placed DEF"; exit 1; }; \
+	grep -E '^$(FLOORPLAN_DEMO_LINE) +FAIL' $(FLOORPLAN_DEMO_DIR)/moved.log \
+	  || { echo "check-floorplan-demo: the check failed, but not on lane $(FLOORPLAN_DEMO_LANE)"; exit 1; }; \
+	$(call floorplan_verdicts,$(FLOORPLAN_DEMO_DIR)/placed.log) > $(FLOORPLAN_DEMO_DIR)/placed.verdicts; \
+	$(call floorplan_verdicts,$(FLOORPLAN_DEMO_DIR)/moved.log) > $(FLOORPLAN_DEMO_DIR)/moved.verdicts; \
+	diff $(FLOORPLAN_DEMO_DIR)/placed.verdicts $(FLOORPLAN_DEMO_DIR)/moved.verdicts \
+	  || { echo "check-floorplan-demo: the move changed other verdicts too"; exit 1; }; \
+	echo "check-floorplan-demo: the check failed on the moved lane, as it must"
+
 # The same plan on the routed design, where the reserved M7 tracks must also
 # be free of every wire and via of the block
 check-routed: $(FLOW_RESULTS)/6_final.gds
@@ -263,11 +296,21 @@ check-cases:
 # Picture of the placed design
 .PHONY: place-picture
 place-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=runs/placed.png \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=runs/placed.png \
 	  openroad -no_init -threads $(SIDE_THREADS) -exit scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# Picture of the placed design with the datapath's modules coloured. Only the
+# GUI draws highlights, so it runs with -gui, offscreen, and -exit ends it.
+.PHONY: module-picture
+module-picture: $(PLACED_DEF)
+	rm -f runs/placed_modules.png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=$(abspath runs/placed_modules.png) \
+	  openroad -no_init -gui -threads $(SIDE_THREADS) -exit scripts/module_picture.tcl \
+	  > $(FLOW_DIR)/module_picture.log 2>&1
+	test -s runs/placed_modules.png
 
 # Picture of the routed design
 .PHONY: route-picture
 route-picture: $(FLOW_RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_PNG=runs/routed.png \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_PNG=runs/routed.png \
 	  openroad -no_init -threads $(SIDE_THREADS) -exit scripts/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1

@@ -94,3 +94,35 @@ utl::info FLW 910 [format "Fence %s: %d cells, %.1f x %.1f um at (%.1f %.1f), %.
 if {$region_area > $core_area / 3} {
   error "macros: the register-file fence takes more than a third of the core"
 }
+
+# Lane fences: each side's lanes in a fence of their own against the register
+# file's, from the south core edge to the top of the register file's fence,
+# and as deep as the lane utilization needs. Left to the placer, one of three
+# lanes settled beside the combiner, two lanes away from its read port. The
+# fence reaches the south edge so that the combiner cannot settle in the strip
+# under it, away from the outputs.
+set lane_y0 $core_y0
+dict for {side lanes} [plan_lane_insts [llength $delay]] {
+  if {![llength $lanes]} {
+    continue
+  }
+  set depth [expr {[plan_area $lanes] / $::plan_lane_utilization / ($region_y1 - $lane_y0)}]
+  if {$side eq "west"} {
+    set lane_x1 $region_x0
+    set lane_x0 [expr {$core_x0 + [snap_down [expr {$region_x0 - $depth - $core_x0}] $site_width]}]
+  } else {
+    set lane_x0 $region_x1
+    set lane_x1 [expr {$core_x0 + [snap_down [expr {$region_x1 + $depth - $core_x0}] $site_width] + $site_width}]
+  }
+  set lane_region [odb::dbRegion_create $block lane_fence_$side]
+  $lane_region setRegionType EXCLUSIVE
+  odb::dbBox_create $lane_region [plan_dbu $lane_x0] [plan_dbu $lane_y0] [plan_dbu $lane_x1] [plan_dbu $region_y1]
+  set lane_group [odb::dbGroup_create $lane_region lane_fence_$side]
+  foreach inst $lanes {
+    $lane_group addInst $inst
+  }
+  set lane_area [expr {($lane_x1 - $lane_x0) * ($region_y1 - $lane_y0)}]
+  utl::info FLW 911 [format "Fence lane_fence_%s: %d cells, %.1f x %.1f um at (%.1f %.1f), %.1f%% full." \
+    $side [llength $lanes] [expr {$lane_x1 - $lane_x0}] [expr {$region_y1 - $lane_y0}] $lane_x0 $lane_y0 \
+    [expr {100 * [plan_area $lanes] / $lane_area}]]
+}

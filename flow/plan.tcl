@@ -6,6 +6,8 @@ set ::plan_pulse_prefix u_store.
 set ::plan_region_prefix u_rf.
 set ::plan_region_name rf_fence
 set ::plan_region_utilization 0.50
+set ::plan_lane_pattern {^g_iter\\?\[(\d+)\\?\]\.u_iteration\.g_lane\\?\[\d+\\?\]\.}
+set ::plan_lane_utilization 0.58
 set ::plan_macro_halo 2.0
 
 proc plan_um {dbu} {
@@ -98,4 +100,30 @@ proc plan_south_row_top {} {
     set top [expr {max($top, [plan_um [[$inst getBBox] yMax]])}]
   }
   return $top
+}
+
+# Names of the fences that the floorplan made: the register file's and the
+# lanes' on each side of it
+proc plan_fence_groups {} {
+  set names {}
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[$group getRegion] ne "NULL"} {
+      lappend names [$group getName]
+    }
+  }
+  return [lsort $names]
+}
+
+# Lane cells by the side of the register file they lie on: with one
+# iteration all lanes lie east, toward the combiner and the outputs, and with
+# more the first half of the iterations lie west and the rest east.
+proc plan_lane_insts {iterations} {
+  set found {west {} east {}}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::plan_lane_pattern [$inst getName] -> iteration]} {
+      set side [expr {$iteration < $iterations / 2 ? "west" : "east"}]
+      dict lappend found $side $inst
+    }
+  }
+  return $found
 }

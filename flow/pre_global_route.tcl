@@ -2,7 +2,7 @@
 # legalization after a repair keeps the fence's drivers in the fence
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] region.tcl]
-join_region_at_legalization $::plan_region_name
+join_region_at_legalization [plan_fence_groups]
 source_env_var_if_exists TOOL_REPAIR_TCL
 
 # Over the north SRAMs M6 is the only layer that runs east-west, and nets of

@@ -1,10 +1,10 @@
 # Buffers and inverters that the flow adds join no placement group, so the
-# legalizer would push those that drive register-file pins out of its fence.
-# Each one whose loads lie mostly in the fence joins the fence's group, over
-# as many passes as a chain of them needs.
-proc region_loads {inst group} {
-  set inside 0
-  set outside 0
+# legalizer would push those that drive fenced pins out of their fence. Each
+# one whose loads lie mostly in one fence joins that fence's group, over as
+# many passes as a chain of them needs.
+proc region_loads {inst} {
+  set counts {}
+  set total 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
@@ -13,21 +13,22 @@ proc region_loads {inst group} {
       if {$load eq $iterm} {
         continue
       }
-      if {[[$load getInst] getGroup] eq $group} {
-        incr inside
-      } else {
-        incr outside
-      }
+      dict incr counts [[$load getInst] getGroup]
+      incr total
     }
   }
-  return [list $inside $outside]
+  return [list $counts $total]
 }
 
-proc join_region_drivers {group_name} {
+proc join_region_drivers {group_names} {
   set block [ord::get_db_block]
-  set group [$block findGroup $group_name]
-  if {$group eq "NULL"} {
-    error "region: no group $group_name"
+  set groups {}
+  foreach group_name $group_names {
+    set group [$block findGroup $group_name]
+    if {$group eq "NULL"} {
+      error "region: no group $group_name"
+    }
+    lappend groups $group
   }
 
   set candidates {}
@@ -45,9 +46,15 @@ proc join_region_drivers {group_name} {
   while {1} {
     set left {}
     foreach inst $candidates {
-      lassign [region_loads $inst $group] inside outside
-      if {$inside > $outside} {
-        $group addInst $inst
+      lassign [region_loads $inst] counts total
+      set target ""
+      foreach group $groups {
+        if {[dict exists $counts $group] && 2 * [dict get $counts $group] > $total} {
+          set target $group
+        }
+      }
+      if {$target ne ""} {
+        $target addInst $inst
         incr joined
       } else {
         lappend left $inst
@@ -58,19 +65,19 @@ proc join_region_drivers {group_name} {
     }
     set candidates $left
   }
-  utl::info FLW 930 "Fence $group_name: $joined buffers and inverters that drive it joined its group."
+  utl::info FLW 930 "Fences [join $group_names {, }]: $joined buffers and inverters that drive them joined their groups."
   return $joined
 }
 
 # The flow's steps legalize with detailed_placement at points that have no
 # hook of their own (right after the tree, after each repair at global route),
-# so the command is wrapped for the rest of the step: the fence's drivers join
-# it first.
-proc join_region_at_legalization {group_name} {
+# so the command is wrapped for the rest of the step: the fences' drivers join
+# them first.
+proc join_region_at_legalization {group_names} {
   if {[info commands ::region_legalize] ne ""} {
     return
   }
-  set ::region_group_name $group_name
+  set ::region_group_name $group_names
   rename ::detailed_placement ::region_legalize
   proc ::detailed_placement {args} {
     join_region_drivers $::region_group_name

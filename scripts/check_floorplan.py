@@ -4,17 +4,20 @@
 Reads the placed DEF, the synthesized netlist and the flow's config.mk, and
 checks the starting utilization, the outline, macro places and orientations,
 halos, pin edges, routing layers, the reserved M7 tracks, the register-file
-fence and the scan chains. Each check prints PASS or FAIL with its figure;
-the script fails if any check fails or an input can't be read.
+fence, the lanes beside it and the scan chains. Each check prints PASS or
+FAIL with its figure; the script fails if any check fails or an input can't
+be read.
 """
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
 
-PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
+# The kit's platform, from the flow's variables
+PLATFORM = Path(os.environ.get("PLATFORM_DIR") or Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7")
 TECH_LEF = PLATFORM / "lef/asap7_tech_1x_201209.lef"
 CELL_LEFS = [PLATFORM / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
 SRAM_LEF = PLATFORM / "lef/fakeram7_256x32.lef"
@@ -46,7 +49,16 @@ PIN_EDGES = [
 ]
 PULSE_PREFIX = "u_store."
 REGION_PREFIX = "u_rf."
+REGION_NAME = "rf_fence"
+LANE_REGION_PREFIX = "lane_fence_"
 KEPT_PREFIX = "u_reset_sync."
+
+# Each lane must have this share of its cells within reach of the fence, the
+# depth of the strip that one side's lanes fill at the placement density.
+LANE_NAME = re.compile(r"^g_iter\[(\d+)\]\.u_iteration\.g_lane\[(\d+)\]\.")
+OPERAND_NAME = re.compile(r"\.u_lane\.word\[\d+\]")
+LANES_PER_ITERATION = 3
+LANE_SHARE = 0.5
 
 
 class Failure(Exception):
@@ -221,6 +233,16 @@ def overlap(a, b):
 
 def inside(point, box, slack=0.0):
     return box[0] - slack <= point[0] <= box[2] + slack and box[1] - slack <= point[1] <= box[3] + slack
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def distance_to(point, boxes):
+    """Manhattan distance from a point to the nearest of some boxes, 0 inside."""
+    return min(max(box[0] - point[0], 0, point[0] - box[2]) + max(box[1] - point[1], 0, point[1] - box[3])
+               for box in boxes)
 
 
 def via_m7_rects(statement, dbu):
@@ -492,10 +514,13 @@ def main():
                   + (f", such as x {intruders[0][0][0]:.3f}..{intruders[0][0][2]:.3f} by {intruders[0][1]:.3f}"
                      if intruders else ""))
 
-    # Register-file fence
-    fence = [(name, boxes) for name, boxes in design.regions.items()]
-    if len(fence) != 1 or not fence[0][1]:
-        report.result("register-file fence", False, f"{len(fence)} regions")
+    # Register-file fence, and the lanes' fences beside it
+    fence = [(name, boxes) for name, boxes in design.regions.items() if name == REGION_NAME]
+    lane_fences = {name: boxes for name, boxes in design.regions.items() if name.startswith(LANE_REGION_PREFIX)}
+    others = sorted(set(design.regions) - {REGION_NAME} - set(lane_fences))
+    if len(fence) != 1 or not fence[0][1] or others:
+        report.result("register-file fence", False,
+                      f"{len(fence)} regions named {REGION_NAME}" + (f", unknown regions {others}" if others else ""))
     else:
         name, boxes = fence[0]
         area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
@@ -513,6 +538,21 @@ def main():
         report.result("fence members inside", bool(members) and not outside and not missing,
                       f"{len(members)} cells in its group, {len(outside)} outside it, "
                       f"{len(missing)} register-file cells not in it")
+    for name, boxes in sorted(lane_fences.items()):
+        members = next((group[0] for group in design.groups.values() if group[1] == name), [])
+        outside = [member for member in members if member in cells and
+                   not any(inside(((cells[member][0] + cells[member][2]) / 2, (cells[member][1] + cells[member][3]) / 2),
+                                  box) for box in boxes)]
+        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+        filled = sum((cells[member][2] - cells[member][0]) * (cells[member][3] - cells[member][1])
+                     for member in members if member in cells)
+        print(f"{name + ' fill':28} info  {100 * filled / area:.1f}% ({len(members)} cells, "
+              f"58% planned at the floorplan)")
+        report.result(f"{name} inside", bool(members) and not outside,
+                      f"{len(members)} cells in its group, {len(outside)} outside it")
+
+    # Lanes beside the fence
+    check_lanes(report, cells, fence[0][1] if len(fence) == 1 else [], config, len(delay))
 
     # Scan chains: from each scan_in port through SI and QN to a scan_out port
     scan_flops = {name for name, (master, location) in design.components.items() if master.startswith("SDFH")}
@@ -528,6 +568,54 @@ def main():
 
     print(f"floorplan check: {'FAIL' if report.failed else 'PASS'}, {report.failed} checks failed")
     return 1 if report.failed else 0
+
+
+def check_lanes(report, cells, fence_boxes, config, iterations):
+    lanes = defaultdict(list)
+    for name in cells:
+        found = LANE_NAME.match(name)
+        if found:
+            lanes[(int(found.group(1)), int(found.group(2)))].append(name)
+    expected = {(iteration, lane) for iteration in range(iterations) for lane in range(LANES_PER_ITERATION)}
+    density = config.get("PLACE_DENSITY", "")
+    problem = None
+    if not fence_boxes:
+        problem = "no register-file fence"
+    elif not lanes:
+        problem = "no lane cells (g_iter[i].u_iteration.g_lane[l]) in the DEF"
+    elif set(lanes) != expected:
+        problem = (f"lanes {sorted(set(lanes) ^ expected)} missing or extra for {iterations} iterations "
+                   f"(one delay line each)")
+    elif not re.fullmatch(r"\d*\.?\d+", density):
+        problem = "no PLACE_DENSITY in the config"
+    if problem:
+        report.result("lanes beside the fence", False, problem)
+        return
+
+    # One iteration keeps its three lanes on one side of the fence, and more
+    # iterations share the west and east sides.
+    def area(name):
+        box = cells[name]
+        return (box[2] - box[0]) * (box[3] - box[1])
+
+    sides = 1 if iterations == 1 else 2
+    per_side = -(-len(lanes) // sides)
+    lane_area = sum(area(name) for names in lanes.values() for name in names) / len(lanes)
+    height = max(box[3] for box in fence_boxes) - min(box[1] for box in fence_boxes)
+    reach = per_side * lane_area / float(density) / height
+    print(f"{'lane reach':28} info  {reach:.1f} um ({per_side} lanes of {lane_area:.0f} um2 at density "
+          f"{float(density):.2f} along the fence's {height:.1f} um side)")
+
+    for (iteration, lane), names in sorted(lanes.items()):
+        away = {name: distance_to(centre(cells[name]), fence_boxes) for name in names}
+        distances = sorted(away.values())
+        share = sum(distance <= reach for distance in distances) / len(distances)
+        operands = [distance for name, distance in away.items() if OPERAND_NAME.search(name)]
+        detail = (f"{100 * share:.0f}% of {len(names)} cells within {reach:.1f} um of the fence "
+                  f"({100 * LANE_SHARE:.0f}% needed), median {distances[len(distances) // 2]:.1f} um")
+        if operands:
+            detail += f", operand register at most {max(operands):.1f} um"
+        report.result(f"lane g_iter[{iteration}].g_lane[{lane}]", share >= LANE_SHARE, detail)
 
 
 def trace_chains(design, scan_flops):

@@ -8,13 +8,15 @@ it with an equal margin on all sides, snapped to rows and sites.
 """
 
 import argparse
+import os
 import json
 import math
 import re
 import sys
 from pathlib import Path
 
-PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
+# The kit's platform, from the flow's variables
+PLATFORM = Path(os.environ.get("PLATFORM_DIR") or Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7")
 CELL_LEFS = [
     PLATFORM / "lef/asap7sc7p5t_28_L_1x_220121a.lef",
     PLATFORM / "lef/asap7sc7p5t_28_R_1x_220121a.lef",

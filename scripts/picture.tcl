@@ -1,6 +1,6 @@
 # Picture of a layout from its DEF: openroad -exit scripts/picture.tcl, with
-# LAYOUT_DEF and LAYOUT_PNG in the environment.
-set platform /opt/orfs/flow/platforms/asap7/lef
+# PLATFORM_DIR, LAYOUT_DEF and LAYOUT_PNG in the environment.
+set platform $::env(PLATFORM_DIR)/lef
 read_lef $platform/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
