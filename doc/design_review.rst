@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the statement of work before design work began,
 by reads on ordinary operation, on limits, errors and mode changes, and on the
 budgets. A second read later worked further cases through the plan. Every
-finding below came with a failing case, and the specification was corrected as
-stated. No requirement was eased. The last column names the bench run, check
+finding of these two came with a failing case, and the specification was
+corrected as stated. No requirement was eased. The last column names the bench run, check
 or flow run that covers the finding; bench runs are the ``+test=`` names of the
 top-level testbench.
 
@@ -40,8 +40,8 @@ R10    medium    With ``scan_en`` held in the flow, shift    The flow's constrai
                  paths got no hold repair.                   free.
 R11    medium    Counting outputs over the whole run read    ``sample_msps`` counts whole source         ``workload``
                  487.7 Msps for a 491.52 Msps source.        patterns once output has started.
-R12    medium    The ceiling of 160,000 cells lets a netlist Not changed. The project's count fails      cell-count check
-                 larger than the machine fits pass.          above 110,000 synthesized cells.
+R12    medium    The ceiling of 160,000 cells lets a         Not changed. The project's count fails      cell-count check
+                 netlist larger than the machine fits pass.  above 110,000 synthesized cells.
 R13    low       The SRAM's Liberty already counts 3.8 mW.   Kept on the safe side, with SRAM clocks     power and IR in sign-off
                                                              gated when idle.
 R14    low       A packet word in the first edges after      The specification gives the edges (Reset    ``reset_mid``
@@ -75,4 +75,44 @@ S5     medium    A skipped close left old error in a set,    A skipped close cle
 S6     medium    The asynchronous assertion of the           Two more flip-flops without asynchronous    ``reset_mid``; four-state reset
                  synchronizer reached registers and clock    clear follow the synchronizer, and only     run
                  gates unsynchronized.                       their output resets the block.
+=====  ========  ==========================================  ==========================================  ================================
+
+Review of the built design
+--------------------------
+
+A third read took the landed design, its scripts and its records against the
+statement of work once sign-off had passed. Findings that need no test name
+the file or target that carries the fix.
+
+=====  ========  ==========================================  ==========================================  ================================
+No.    Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ================================
+T1     low       CI, a make target and two run records       The check of installed tools moved beside   ``tools/check_installed.sh``,
+                 named the project's tools outside their     the tools' own files; targets are named     called by CI
+                 own folder.                                 after their job (``equivalence``,
+                                                             ``bench-four-state``).
+T2     high      The hand-off constraints sourced a helper   ``make views`` writes constraints for each  each file read alone against the
+                 of the sign-off tool, which the top does    mode at SS and FF with plain delays         routed block, port paths met;
+                 not have.                                   against ``clk`` and the clock arrival they  ``check-handoff-demo``
+                                                             assume (integration notes).
+T3     low       The views script named the platform's       Scripts outside the flow take the platform  ``make views``, ``check-clock``
+                 install path.                               from ``PLATFORM_DIR``, which make passes.
+T4     medium    Nothing measured where the lanes lie        The floorplan check measures each lane's    lane rows of ``check-floorplan``
+                 against the register-file fence. Once       share of cells within a reach derived in    and ``check-routed``;
+                 measured, lane 2 lay beside the combiner,   the specification (Sizes and margins).      ``check-floorplan-demo``; placed
+                 62 um from the fence.                       The lanes have a fence of their own         picture by module (run record
+                                                             against the register file's.                on the lane fences)
+T5     low       The floorplan drawing showed two            The specification draws the one iteration   specification, Floorplan, with
+                 iterations; one was built.                  that was built, with the placed picture,    the placed picture by module
+                                                             and states the rule for two and three.
+T6     medium    The RTL had only been simulated at one      ``CFR_ITERATIONS`` selects the count at     ``bench-iterations2`` in CI
+                 iteration; six read ports, the path into    build time, and CI runs five cases at two
+                 a second detector and a second delay line   iterations on the model's cases for that
+                 were untested.                              size. The loop miss at three is derived
+                                                             in the specification (Timing constants).
+T7     low       A surviving mutant on output queue entry    The queue is shown never to hold more       interface specification, Packet
+                 12 was said to matter only when the queue   than 30 of its 32 entries, so the stray     input; hand mutants and a stress
+                 fills.                                      write cannot be seen. No run is added.      run (run record on entry 12)
+T8     medium    Sign-off's DRC had read 62 of the die's     Five further draws of the deck's windows    run record on the DRC windows
+                 308 windows.                                on the final layout, each in its own run.
 =====  ========  ==========================================  ==========================================  ================================

@@ -9,27 +9,27 @@ events is given in edges, as in the specification.
 Ports
 -----
 
-==================  ====  =====  =========================================
-Port                Dir   Bits   Function
-==================  ====  =====  =========================================
-``clk``             in    1      1.41 GHz clock
-``rst_n``           in    1      asynchronous reset, active low
-``in_valid``        in    1      sample strobe, at most every second cycle
-``in_i``, ``in_q``  in    16     sample, s1.15
-``out_valid``       out   1      output sample strobe
-``out_i``, ``out_q`` out  16     output sample, s1.15
-``pkt_in_valid``    in    1      packet word offered
-``pkt_in_ready``    out   1      packet word taken when both are high
-``pkt_in_data``     in    64     packet word
-``pkt_in_last``     in    1      last word of a packet
-``pkt_out_valid``   out   1      status or response word offered
-``pkt_out_ready``   in    1      word taken when both are high
-``pkt_out_data``    out   64     status or response word
-``pkt_out_last``    out   1      last word of a packet
-``scan_en``         in    1      scan shift enable, 0 in functional use
-``scan_in``         in    16     scan chain inputs
-``scan_out``        out   16     scan chain outputs
-==================  ====  =====  =========================================
+====================  ====  =====  =========================================
+Port                  Dir   Bits   Function
+====================  ====  =====  =========================================
+``clk``               in    1      1.41 GHz clock
+``rst_n``             in    1      asynchronous reset, active low
+``in_valid``          in    1      sample strobe, at most every second cycle
+``in_i``, ``in_q``    in    16     sample, s1.15
+``out_valid``         out   1      output sample strobe
+``out_i``, ``out_q``  out   16     output sample, s1.15
+``pkt_in_valid``      in    1      packet word offered
+``pkt_in_ready``      out   1      packet word taken when both are high
+``pkt_in_data``       in    64     packet word
+``pkt_in_last``       in    1      last word of a packet
+``pkt_out_valid``     out   1      status or response word offered
+``pkt_out_ready``     in    1      word taken when both are high
+``pkt_out_data``      out   64     status or response word
+``pkt_out_last``      out   1      last word of a packet
+``scan_en``           in    1      scan shift enable, 0 in functional use
+``scan_in``           in    16     scan chain inputs
+``scan_out``          out   16     scan chain outputs
+====================  ====  =====  =========================================
 
 ``out_i`` and ``out_q`` are valid only while ``out_valid`` is high, and hold
 their last value otherwise.

@@ -6,20 +6,20 @@ through the whole flow as they landed: run 23 with the control path's
 (commit 2eb3015) alone, runs 24 and 27 with the datapath's (2c85090) as well.
 Nothing in the flow changed for them; the outline follows the new netlist.
 
-=========================================  ==============  ==============
-Figure                                     Run 23          Run 27
-=========================================  ==============  ==============
-Synthesized cells (registers)              66,739 (15,847) 68,453 (17,107)
-Die (um)                                   207.79 x 130.14 211.41 x 132.30
-Placed WNS, TNS (ps)                                       -12.3, -188
-After the tree: WNS, TNS, hold (ps)        -19.6, -51, +10 -6.1, -12, +10.0
-Global route: overflow, WNS (ps)           1, +10.2        2, +10.2
-Detailed route: violations                 0               0
-Final: WNS, TNS, hold at FF (ps)           +19.2, 0, +2.5  +9.8, 0, +8.4
-Design area after routing (um2)            16,154          16,648
-SLVT share of the final cells              6.8%            5.8%
-Whole flow, synthesis to GDS               4 min 16 s      4 min 10 s
-=========================================  ==============  ==============
+=========================================  ================  ================
+Figure                                     Run 23            Run 27
+=========================================  ================  ================
+Synthesized cells (registers)              66,739 (15,847)   68,453 (17,107)
+Die (um)                                   207.79 x 130.14   211.41 x 132.30
+Placed WNS, TNS (ps)                                         -12.3, -188
+After the tree: WNS, TNS, hold (ps)        -19.6, -51, +10   -6.1, -12, +10.0
+Global route: overflow, WNS (ps)           1, +10.2          2, +10.2
+Detailed route: violations                 0                 0
+Final: WNS, TNS, hold at FF (ps)           +19.2, 0, +2.5    +9.8, 0, +8.4
+Design area after routing (um2)            16,154            16,648
+SLVT share of the final cells              6.8%              5.8%
+Whole flow, synthesis to GDS               4 min 16 s        4 min 10 s
+=========================================  ================  ================
 
 Hold is the worst over the corners by the flow's own reports. After the tree
 and at global route the ends that miss are ``scan_en`` into the SE pins of the
