@@ -190,11 +190,12 @@ handoff_check = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/6_final.
 
 define handoff_rule
 $(VIEW_DIR)/buyo_cfr_$(1)_$(2).sdc: constraints/$(1).sdc $(VIEW_DIR)/clock_arrival_$(2).txt $(VIEW_DIR)/buyo_cfr.lef scripts/handoff_sdc.tcl scripts/check_handoff.tcl
+	mkdir -p $(VIEW_DIR)/draft
 	tclsh scripts/handoff_sdc.tcl constraints/$(1).sdc $(1) $(if $(filter slow,$(2)),SS,FF) \
-	  $(VIEW_DIR)/clock_arrival_$(2).txt $(VIEW_DIR)/buyo_cfr.v $$@.new
-	@$$(call handoff_check,$$@.new,$(2),$(VIEW_DIR)/handoff_$(1)_$(2).log); status=$$$$?; \
+	  $(VIEW_DIR)/clock_arrival_$(2).txt $(VIEW_DIR)/buyo_cfr.v $(VIEW_DIR)/draft/$$(notdir $$@)
+	@$$(call handoff_check,$(VIEW_DIR)/draft/$$(notdir $$@),$(2),$(VIEW_DIR)/handoff_$(1)_$(2).log); status=$$$$?; \
 	  grep HANDOFF $(VIEW_DIR)/handoff_$(1)_$(2).log; test $$$$status -eq 0
-	mv $$@.new $$@
+	mv $(VIEW_DIR)/draft/$$(notdir $$@) $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_rule,$(mode),$(corner)))))
 
