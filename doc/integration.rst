@@ -82,12 +82,12 @@ they are:
 ======  =================  ================
 Corner  Early arrival, ps  Late arrival, ps
 ======  =================  ================
-SS      233.4              274.4
-FF      144.3              166.8
+SS      239.8              279.0
+FF      142.5              165.0
 ======  =================  ================
 
 At SS, for example, the functional input budget of 290 ps becomes an input
-delay of 564.4 ps at most and 233.4 ps at least against ``clk`` at the port.
+delay of 569.0 ps at most and 239.8 ps at least against ``clk`` at the port.
 
 The top uses these files in two ways. When it times the block from its
 Liberty views, the views already carry the same insertion delay, and the
@@ -99,11 +99,11 @@ the block's port with the skew it allows against its own registers.
 
 ``make views`` reads each file alone against the routed block, with the
 extracted wires of its corner, and fails unless it is read without error and
-every port path meets. The port slack under the hand-off files is within
-3.4 ps of that under the sign-off constraints where it is larger, and up to
-17.5 ps smaller elsewhere, because the sign-off constraints share the clock
-path with the reference flip-flop and recover its common pessimism
-(runs/handoff_constraints.rst).
+every port path meets. On the released layout the input slack under the
+hand-off files equals that under the sign-off constraints (within 0.1 ps),
+and the output slack is 0.1 to 11.6 ps smaller, because the sign-off
+constraints share the clock path with the reference flip-flop and recover
+its common pessimism (run record on the hand-off constraints).
 
 Routing and power
 -----------------

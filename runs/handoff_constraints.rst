@@ -6,41 +6,47 @@ flip-flop nearest the mean arrival, through a helper of the sign-off tool,
 which the top does not have. ``make views`` now writes the budgets as plain
 delays against ``clk`` at the block's port, one file for each mode and
 corner (``scripts/handoff_sdc.tcl``), from the arrival that a session of its
-own measures at that flip-flop (``flow/views.tcl``, kind ``arrival``).
+own measures at that flip-flop on the extracted wires (``flow/views.tcl``,
+kind ``arrival``).
 
-On the layout of run 31 the reference flip-flops and their arrivals were:
+On the layout signed off from a clean checkout (run 35) the reference
+flip-flops and their arrivals were:
 
 ======  ================================================  ===========  ==========
 Corner  Reference flip-flop                               Early, ps    Late, ps
 ======  ================================================  ===========  ==========
-SS      ``u_packet.carrier_power[201]$_SDFFE_PP0P_``      233.448      274.392
-FF      ``u_store.region_center[1][2][9]$_SDFFE_PP0P_``   144.347      166.804
+SS      ``u_rf.g_bank[0].g_word[22].word[16]$_DFF_P_``    239.811      279.027
+FF      ``g_iter[0].u_iteration.u_detector.``             142.470      164.950
+        ``threshold_root[18]$_DFF_P_``
 ======  ================================================  ===========  ==========
 
 Each file is then read alone against the routed block with the extracted
 wires of its corner (``scripts/check_handoff.tcl``). To compare, the same
 session was run once by hand on the sign-off constraints, with the text
-checks taken out and the tree marked as built, so that the helper found its
-reference flip-flop. Worst port slack in ps, functional mode:
+checks taken out, the tree marked as built and the parasitics read ahead of
+the constraints, so that the helper chose its reference flip-flop on the
+extracted tree. Worst port slack in ps, functional mode:
 
 ===================  ===========  ===========  ===========  ===========
 Port paths           SS hand-off  SS sign-off  FF hand-off  FF sign-off
 ===================  ===========  ===========  ===========  ===========
-Inputs, setup        78.7         82.8         185.2        183.8
-Inputs, hold         27.6         24.2         3.9          4.8
-Outputs, setup       58.4         68.6         175.9        181.9
-Outputs, hold        55.9         73.8         21.7         28.5
-``rst_n`` bound      283.8        283.8        290.5        290.5
+Inputs, setup        76.1         76.0         186.8        186.8
+Inputs, hold         35.2         35.2         12.6         12.6
+Outputs, setup       61.5         69.0         166.0        169.7
+Outputs, hold        39.3         50.9         17.2         26.2
+``rst_n`` bound      287.4        287.4        292.0        292.0
 ===================  ===========  ===========  ===========  ===========
 
-The shift files give the same hold figures and over 6.6 ns of setup slack.
-The hand-off files are up to 17.5 ps harder where a port path and the
-reference flip-flop share the clock tree, since the sign-off constraints then
-recover the common pessimism, and up to 3.4 ps easier in two places (input
-hold at SS, input setup at FF), where the arrival that the timer takes at the
-reference pin differs from the one the generator chose. Those two stay well
-clear of zero at the corner that binds them (input hold binds at FF, 3.9 ps
-under the hand-off file against 4.8 ps).
+The inputs agree to the rounding of the delays (0.1 ps). The outputs are
+3.7 to 11.6 ps harder under the hand-off files, since the sign-off
+constraints share the clock tree with the reference flip-flop and recover its
+common pessimism. The shift files give the same hold figures and over 6.6 ns
+of setup slack.
+
+A first comparison on run 31's layout read the parasitics after the
+constraints, so the helper chose its reference flip-flop without them. The
+hand-off files then came out up to 3.4 ps easier than the sign-off
+constraints on input hold at SS, which is how the order above was found.
 
 ``make check-handoff-demo`` puts a ``source`` line at the head of a copy of
 one file, and the check fails on it::

@@ -44,6 +44,10 @@ Run   What changed                         Stage    WNS (ps)  TNS (ps)  Hold WNS
 29    run 27 again, hook's comments        final    +9.8      0         +8.4      2         0     16,648
 30    M8 both nets in every M6 gap         final    +10.4     0         +4.7      6         0     16,667     power_grid.rst
 31    run 30 in build/flow, signed off     final    +13.1     0         +4.3      6         0     16,667     signoff.rst
+32    lanes fenced over the RF's height    place    -76.3     -1,227                          --               lane_fences.rst
+33    lane fence from the south edge       final    +1.4      0         +5.4      26        0     16,775     lane_fences.rst
+34    lanes and combiner fenced            grt      +3.3      0                   34        --    16,726     lane_fences.rst
+35    run 33 from a clean checkout         final    +9.8      0         +4.3      26        0     16,775     signoff.rst
 ====  ===================================  =======  ========  ========  ========  ========  ====  =========  ==============================
 
 Runs 1 and 2 had earlier RTL than runs 3 to 6, which share one copy of it.
@@ -61,3 +65,8 @@ Run 31 is the committed flow of fb1af8d (4968c55's layout with a report step
 added to the final stage) on the RTL of 2c85090; its slack and hold are
 sign-off's (SS setup, FF hold, extracted afresh), and it gave SIGNOFF PASS,
 as 4968c55's layout had with the same figures.
+Runs 32 to 34 give the lanes a fence beside the register file's on the RTL
+of 2c85090 and the same netlist; slack of 33 is the final report's (SS setup,
+FF hold). Run 35 is commit 6e397f7 built by ``make signoff`` in a fresh clone
+with an empty build folder; its final DEF equals run 33's byte for byte, and
+its slack and hold are sign-off's.

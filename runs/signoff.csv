@@ -3,18 +3,18 @@ buyo_cfr,bench_iterations,1
 buyo_cfr,bench_latency_periods,80
 buyo_cfr,bench_loop_cycles,216
 buyo_cfr,bench_sample_msps,491.52
-buyo_cfr,cell_area_um2,13401.9
+buyo_cfr,cell_area_um2,13510.5
 buyo_cfr,core_area_um2,26503.4
 buyo_cfr,die_area_um2,27969.5
 buyo_cfr,excepted_endpoints,8
 buyo_cfr,exceptions,5
-buyo_cfr,hold_slack_ns,0.004261
+buyo_cfr,hold_slack_ns,0.004255
 buyo_cfr,latency_periods_per_iteration,80
 buyo_cfr,latency_spread_periods,0
 buyo_cfr,max_delays_ns,0.3
 buyo_cfr,period_ns,0.709
-buyo_cfr,power_mw,64.1589
-buyo_cfr,setup_slack_ns,0.013133
+buyo_cfr,power_mw,64.9164
+buyo_cfr,setup_slack_ns,0.009831
 buyo_cfr,synth_cells,68453
 buyo_cfr,timed_endpoints,86996
-buyo_cfr,wire_length_um,539982
+buyo_cfr,wire_length_um,596321
