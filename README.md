@@ -6,7 +6,8 @@ cancellation pulse, scaled by their excess, subtracted around them. The pulse
 is a weighted sum of up to eight per-carrier pulses, and the weights adapt per
 interval so that each carrier takes the distortion its EVM target allows. The
 block is hardened flat in ASAP7 at 1.41 GHz: one cancellation iteration
-(`ITERATIONS = 1`, set by the first synthesis count), nine 256x32 SRAMs, a
+(`ITERATIONS = 1`, set by the first synthesis count; a build can choose
+another with the define `CFR_ITERATIONS`), nine 256x32 SRAMs, a
 6-read 1-write register file of which this size uses three read ports, and an
 adaptive pulse builder.
 
@@ -19,54 +20,72 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures are from `signoff run signoff/buyo_cfr.toml` (SIGNOFF PASS) on the
-layout of commit fb1af8d with the RTL of commit 2c85090 (run 31 in
+Figures are from `make signoff` in a fresh clone of commit 6e397f7 with an
+empty build folder, which ended in SIGNOFF PASS (run 35 in
 [runs/runs.rst](runs/runs.rst), record [runs/signoff.rst](runs/signoff.rst)),
-and from the project's own checks on the same build.
+and from the project's own checks in the same run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 709 ps | setup +13.1 ps (func), +283.7 ps (shift) | sign-off slack |
-| Hold at SS and FF, both modes | >= 0 | +4.3 ps at FF, +16.6 ps at SS | sign-off slack |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 709 ps | setup +9.8 ps (func), +287.2 ps (shift) | sign-off slack |
+| Hold at SS and FF, both modes | >= 0 | +4.3 ps at FF, +16.9 ps at SS | sign-off slack |
 | Throughput | 491.52 Msps | 491.52 Msps (`sample_msps`) | bench, workload run |
 | Adaptation loop | <= 640 cycles | 216 at the sustained cadence, 460 worst (input gap across a swap) | bench, `loop_cycles` |
 | Latency an iteration, same every run | <= 150 periods, spread 0 | 80, spread 0 | bench, `latency_periods`, `iterations` = 1 |
-| Static IR drop a rail | <= 3% | 0.88% (6.1 mV) | sign-off ir |
-| SLVT share | <= 25% | 7.2% of final cells | `make check-slvt` |
+| Die area (frozen outline) | <= 27,970 um2 | 27,969.5 um2 | sign-off goals |
+| Static IR drop a rail | <= 3% | 0.83% (5.8 mV) | sign-off ir |
+| SLVT share | <= 25% | 7.4% of final cells | `make check-slvt` |
 | Starting utilization, outline | 58%, 1.6:1 east-west | 58.0%, 211.41 x 132.30 um (1.598:1) | `make check-floorplan` |
-| Register-file region | < 1/3 of core | 14.7% | `make check-floorplan` |
+| Register-file region | < 1/3 of core | 14.8% | `make check-floorplan` |
+| Lanes beside the register file | half of each lane within 41.5 um | 99 to 100%, medians 19.5 to 22.2 um | `make check-floorplan` |
 | Pin edges, reserved M7 tracks, M2 to M7 | as specified | pass, placed and routed | `make checks` |
-| Port registers to mean clock arrival | <= 30 ps | 11.8 ps | sign-off clocks |
+| Port registers to mean clock arrival | <= 30 ps | 19.5 ps | sign-off clocks |
 | Scan | 16 chains, equal length | 16 chains of 1,068 to 1,069, every pattern returned | `make check-floorplan`, `make scan-sim` |
-| Size | about 80,000 cells | 68,453 synthesized, 80,680 placed | sign-off size, placement |
-| DRC, LVS, router | clean | 0, pass, 0 | sign-off |
+| Size | about 80,000 cells | 68,453 synthesized, 81,358 placed | sign-off size, placement |
+| DRC, LVS, router | clean | 0 in 212 of 308 windows over six draws; pass; 0 | sign-off, [runs/drc_windows.rst](runs/drc_windows.rst) |
 | Coverage, mutants | 90%; 26/30, 14/20 | 100%; 29/30, 18/20 | sign-off |
 
 ## Status
 
-The design is signed off: SIGNOFF PASS at the one level, on the layout built
-by `make final` from commit fb1af8d, with the project's checks passing. Open
-points and the work that remains:
+The design is signed off: SIGNOFF PASS at the one level from a clean checkout
+of commit 6e397f7, with the project's checks passing. CI (`.ci/run`) passed
+on that commit in a clean clone with an empty HOME in 22 minutes. Open points:
 
-- RTL freeze is declared at commit 2c85090. The outline is frozen in
-  `flow/outline.mk`: die 211.41 x 132.30 um (27,970 um2), core 207.09 x
-  127.98 um (26,503 um2).
+- RTL freeze is declared at commit 2c85090. Since then the RTL changed only
+  to let a build choose the iteration count (`CFR_ITERATIONS`); the synthesized
+  netlist is unchanged byte for byte and proved equivalent to the RTL.
 - `ITERATIONS` is 1, set by the first synthesis count (two iterations came to
   96,571 synthesized and 102,661 placed cells against the planned 80,000;
-  [runs/first_synthesis.rst](runs/first_synthesis.rst)).
-- Three mutants survive within the bars. Each was traced and no test can
-  observe it: a reset of a register that reloads every cycle
-  (`u_adapter.select_square`), the valid bit of output queue entry 12, which
-  would matter only if the queue filled, and an extra clock edge to an idle
-  SRAM (`ce | rst` inverted).
+  [runs/first_synthesis.rst](runs/first_synthesis.rst)). CI also runs the
+  testbench at two iterations on the model's cases for that size, in five
+  runs ([runs/iterations_two.rst](runs/iterations_two.rst)); that size has
+  never been synthesized or timed. Three iterations would miss the 640-cycle
+  loop (691 cycles with the present frame constants), because the first
+  sample that every iteration cancels with the new pulse must pass all three
+  iterations after the swap. Meeting it would take a swap 51 cycles earlier,
+  for which the pulse builder would have to write two taps a cycle
+  (specification, Timing constants).
+- Three mutants survive within the bars, each unobservable at the ports: a
+  reset of a register that reloads every cycle (`u_adapter.select_square`), a
+  stray store strobe of output queue entry 12, which the queue never reaches
+  with a word waiting, since it holds at most 30 of its 32 entries (interface
+  specification, Packet input; [runs/queue_fill.rst](runs/queue_fill.rst)),
+  and an extra clock edge to an idle SRAM (`ce | rst` inverted). The queue
+  bound is argued and simulated, not proved formally.
 - The SRAMs have a typical-only Liberty view, so their paths, power and the
-  drop are estimates. Sign-off's DRC deck samples 62 of the die's 308
-  windows. Global route ends with 6 tracks of overflow, which detailed routing
+  drop are estimates. Sign-off's DRC deck samples 62 of the die's 308 windows
+  a run; six draws on the final layout read 212 of them, and 96 were never
+  read. Global route ends with 26 tracks of overflow, which detailed routing
   clears (0 violations).
-- The hold margin at FF is thin (+4.3 ps, an SRAM write-data path).
+- The hold margin at FF is thin (+4.3 ps, an SRAM write-data path), and the
+  lane fence cost 3.3 ps of setup and raised clock skew from 23.2 to 35.4 ps
+  ([runs/lane_fences.rst](runs/lane_fences.rst)).
+- The hand-off constraints (`make views`) stand alone and are checked against
+  the block, but no top-level session has read them
+  ([runs/handoff_constraints.rst](runs/handoff_constraints.rst)).
 - The scan-shift simulation (`make scan-sim`, part of `make signoff`, not of
-  CI) runs the part of the final netlist that shifting depends on (27,085 of
-  80,689 cells), with a zero-delay model of the scan flip-flop of its own.
+  CI) runs the part of the final netlist that shifting depends on, with a
+  zero-delay model of the scan flip-flop of its own.
 
 ## Building and testing
 
@@ -74,15 +93,18 @@ CI runs `.ci/run`, which calls the test command:
 
     make test
 
-That runs the reference model's tests, the project's checks on their bad
-cases, the testbench in the simulator and in four states, the four-state reset
-check, sign-off of lock, design, bench, coverage and mutants, synthesis and
-the layout flow at full size through detailed routing and GDS, the project's
-floorplan, scan, routed-track, clock, SLVT and cell-count checks, sign-off's
-early checks on the placed design, and the equivalence check of the final
-netlist against the RTL.
-`make signoff` builds the whole flow to GDS and runs the full sign-off; it
-runs outside CI. `make help` lists the stages (`synth`, `floorplan`, `place`,
+That first checks that the tools below are installed
+(`tools/check_installed.sh`), then runs the reference model's tests, the
+project's checks on their bad cases, the testbench at one iteration and, on
+the model's cases for that size, at two, the four-state reset check, sign-off
+of lock, design, bench, coverage and mutants, synthesis and the layout flow at
+full size through detailed routing and GDS, the project's floorplan, lane,
+scan, routed-track, clock, SLVT and cell-count checks and the floorplan
+check's demo on a moved lane, sign-off's early checks on the placed design,
+and the equivalence check of the final netlist against the RTL.
+`make signoff` builds the whole flow to GDS, the views with the hand-off
+constraints for each mode and corner, and the scan-shift simulation, and runs
+the full sign-off; it runs outside CI. `make help` lists the stages (`synth`, `floorplan`, `place`,
 `cts`, `route`, `final`, `views`, `checks`, `equivalence`).
 
 Each stage keeps a stamp of its inputs' content in `build/` and runs again
