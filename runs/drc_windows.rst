@@ -8,16 +8,16 @@ a run of its own beside other work::
 
     signoff run signoff/buyo_cfr.toml --only drc --seed N -j 3 --out build/signoff/drc_seedN
 
-=========  ==========  =======================  ==========  ============  ========
+=========  ==========  =======================  ==========  =============  ========
 Draw       Windows     New to the earlier ones  Violations  Stock markers  Time
-=========  ==========  =======================  ==========  ============  ========
-sign-off   62          62                       0           32,063        1,326 s
-seed 1     62          46                       0           32,716        1,743 s
-seed 2     62          36                       0           33,353        1,698 s
-seed 3     62          30                       0           33,316        1,732 s
-seed 4     62          22                       0           32,226        1,155 s
-seed 5     62          16                       0           34,110        1,207 s
-=========  ==========  =======================  ==========  ============  ========
+=========  ==========  =======================  ==========  =============  ========
+sign-off   62          62                       0           32,063         1,326 s
+seed 1     62          46                       0           32,716         1,743 s
+seed 2     62          36                       0           33,353         1,698 s
+seed 3     62          30                       0           33,316         1,732 s
+seed 4     62          22                       0           32,226         1,155 s
+seed 5     62          16                       0           34,110         1,207 s
+=========  ==========  =======================  ==========  =============  ========
 
 Together the six draws read 212 of the 308 windows (69%), and none has a
 marker outside the rules that stock blocks break too, which the check does
