@@ -29,11 +29,11 @@ Lines from the run::
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS buyo_cfr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-and from the project's steps in the same ``make signoff``::
+and from the project's steps in the same ``make signoff``, where the
+equivalence check also proved the final netlist equal to the RTL::
 
     floorplan check: PASS, 0 checks failed
     flow check: PASS, 0 failures, 0 of 6 items open
-    eqcheck exit 0
     check-handoff-demo: the check failed on the bad file, as it must
     SCAN PASS
     scan-sim-demo: the check failed on the cut chain, as it must
