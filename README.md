@@ -42,7 +42,7 @@ and from the project's own checks in the same run.
 | Port registers to mean clock arrival | <= 30 ps | 19.5 ps | sign-off clocks |
 | Scan | 16 chains, equal length | 16 chains of 1,068 to 1,069, every pattern returned | `make check-floorplan`, `make scan-sim` |
 | Size | about 80,000 cells | 68,453 synthesized, 81,358 placed | sign-off size, placement |
-| DRC, LVS, router | clean | 0 in 212 of 308 windows over six draws; pass; 0 | sign-off, [runs/drc_windows.rst](runs/drc_windows.rst) |
+| DRC, LVS, router | clean | 0 in 222 of 308 windows over seven draws; pass; 0 | sign-off, [runs/drc_windows.rst](runs/drc_windows.rst) |
 | Coverage, mutants | 90%; 26/30, 14/20 | 100%; 29/30, 18/20 | sign-off |
 
 ## Status
@@ -74,7 +74,7 @@ on that commit in a clean clone with an empty HOME in 22 minutes. Open points:
   bound is argued and simulated, not proved formally.
 - The SRAMs have a typical-only Liberty view, so their paths, power and the
   drop are estimates. Sign-off's DRC deck samples 62 of the die's 308 windows
-  a run; six draws on the final layout read 212 of them, and 96 were never
+  a run; seven draws on the final layout read 222 of them, and 86 were never
   read. Global route ends with 26 tracks of overflow, which detailed routing
   clears (0 violations).
 - The hold margin at FF is thin (+4.3 ps, an SRAM write-data path), and the
