@@ -9,6 +9,7 @@ module buyo_cfr_tb;
   localparam int ITERATION_DELAY = 79;
   localparam int K_OUT = 1;
   localparam int SWAP_CYCLES = 200;
+  localparam int LOOP_LIMIT = 640;
   localparam int CLOCK_MHZ = 1410;
   localparam logic [15:0] ID_ADDRESS = 16'h0002;
   localparam logic [7:0] READ_RESPONSE = 8'h82;
@@ -122,6 +123,16 @@ module buyo_cfr_tb;
   bit packet_start;
   int accept_edge [MAX_WORDS];
   int out_edge [MAX_SAMPLES];
+
+  // Loop check while running
+  int loop_limit;
+  int closing_word [MAX_UPDATES];
+  int loop_closed [MAX_UPDATES];
+  bit loop_settled [MAX_UPDATES];
+  int loop_oldest;
+  int loop_checked;
+  int loop_worst;
+  bit loop_missed;
 
   function automatic int sample_edge(int index);
     return int'(samples[index][63:32]);
@@ -331,6 +342,7 @@ module buyo_cfr_tb;
       if (index < 0)
         case_error($sformatf("update %0d names edge %0d, at which no closing word is expected",
                         u, int'(updates[u][63:32])));
+      closing_word[u] = index;
     end
 
     // Workload source
@@ -469,6 +481,9 @@ module buyo_cfr_tb;
 
     if (word_offered && pkt_in_ready) begin
       accept_edge[next_word] = e;
+      for (int u = 0; u < update_count; u++)
+        if (closing_word[u] == next_word)
+          loop_closed[u] = e;
       if (check_accept && e != word_expected(next_word))
         mismatch($sformatf("packet word %0d is accepted here, expected at edge %0d",
                            next_word, word_expected(next_word)));
@@ -532,6 +547,60 @@ module buyo_cfr_tb;
     offer_word = {pkt_out_last, pkt_out_data};
     if (in_mid_reset(e))
       packet_start = 1'b1;
+  endtask
+
+  // Adaptation loop, as each change takes effect
+  task automatic watch_loop(int e);
+    for (int u = loop_oldest; u < update_count; u++) begin
+      bit second;
+      int sample;
+      int cycles;
+
+      if (loop_closed[u] < 0 || loop_settled[u])
+        continue;
+      second = reset_fall > 0 && loop_closed[u] > reset_rise;
+      sample = (second ? second_output_base : 0) + int'(updates[u][31:0]);
+
+      if (sample < outputs_seen && (second || sample < second_output_base)) begin
+        loop_settled[u] = 1'b1;
+        if (out_edge[sample] < 0)
+          continue;
+        cycles = out_edge[sample] - loop_closed[u];
+        if (cycles > loop_limit) begin
+          loop_missed = 1'b1;
+          mismatch($sformatf("update %0d, closed at edge %0d, reaches output sample %0d after %0d cycles, over the loop bound of %0d",
+                             u, loop_closed[u], int'(updates[u][31:0]), cycles, loop_limit));
+        end else begin
+          loop_checked++;
+          if (cycles > loop_worst)
+            loop_worst = cycles;
+        end
+      end else if (!second && reset_fall > 0 && e > reset_fall) begin
+        // A reset before the output drops the change. It is not timed here,
+        // because the end-of-run check already fails it as a sample not seen.
+        loop_settled[u] = e > reset_rise;
+      end else if (e - loop_closed[u] > loop_limit) begin
+        loop_settled[u] = 1'b1;
+        loop_missed = 1'b1;
+        mismatch($sformatf("update %0d, closed at edge %0d, has no output sample %0d within the loop bound of %0d cycles",
+                           u, loop_closed[u], int'(updates[u][31:0]), loop_limit));
+      end
+    end
+
+    while (loop_oldest < update_count && loop_settled[loop_oldest])
+      loop_oldest++;
+  endtask
+
+  task automatic report_loop();
+    if (update_count == 0) begin
+      $display("LOOP no weight change in this run, bound %0d", loop_limit);
+      return;
+    end
+    $display("LOOP %0d weight change%s checked as they happened, worst %0d cycles, bound %0d",
+             loop_checked, loop_checked == 1 ? "" : "s", loop_worst, loop_limit);
+    if (loop_checked != update_count)
+      mismatch($sformatf("only %0d of %0d weight changes were seen to take effect within the loop bound",
+                         loop_checked, update_count));
   endtask
 
   // Figures
@@ -661,6 +730,16 @@ module buyo_cfr_tb;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
 
+    // A lower loop bound serves only to show the check failing
+    if (!$value$plusargs("loop_limit=%d", loop_limit))
+      loop_limit = LOOP_LIMIT;
+    if (loop_limit < 0 || loop_limit > LOOP_LIMIT) begin
+      failures++;
+      $display("OPTION ERROR: +loop_limit=%0d is outside 0 to %0d cycles", loop_limit, LOOP_LIMIT);
+      return;
+    end
+    foreach (loop_closed[i]) loop_closed[i] = -1;
+
     frame = -1;
     second_output_base = MAX_SAMPLES;
     packet_start = 1'b1;
@@ -673,13 +752,16 @@ module buyo_cfr_tb;
         watch_samples(edge_number);
         watch_packets_in(edge_number);
         watch_packets_out(edge_number);
+        watch_loop(edge_number);
       end
 
-      if (failures >= MAX_REPORTS)
+      // The first loop miss ends the run
+      if (failures >= MAX_REPORTS || loop_missed)
         return;
       if (edge_number >= last_edge && next_sample == sample_count && next_word == word_count
           && outputs_seen >= out_count && words_seen >= pkt_count) begin
         report_figures();
+        report_loop();
         return;
       end
       if (edge_number >= last_edge + WATCHDOG_EDGES) begin
