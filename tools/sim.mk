@@ -28,7 +28,7 @@ VERILATOR_DIR := $(SIM_BUILD)/verilator
 POPPY_DIR := $(SIM_BUILD)/poppy
 XPROP_DIR := $(SIM_BUILD)/xprop
 
-.PHONY: bench bench-iterations2 bench-four-state xprop xprop-demo sim-force
+.PHONY: bench bench-iterations2 bench-four-state bench-loop-demo xprop xprop-demo sim-force
 sim-force:
 
 # One run into $(1).log, with its verdict and wall time in $(1).time. The
@@ -66,6 +66,28 @@ $(VERILATOR_DIR)/%.run: $(VERILATOR_DIR)/bench sim-force
 
 bench: $(addprefix $(VERILATOR_DIR)/,$(addsuffix .run,$(BENCH_RUNS)))
 	$(call bench_summary,$(VERILATOR_DIR))
+
+# The workload with the loop bound lowered below its measured loop of about
+# 216 cycles. The target passes only when the first mismatch is the live loop
+# check's.
+LOOP_DEMO_DIR := $(SIM_BUILD)/loop_demo
+LOOP_DEMO_LIMIT := 200
+
+bench-loop-demo: $(VERILATOR_DIR)/bench
+	@mkdir -p $(LOOP_DEMO_DIR)
+	$(VERILATOR_DIR)/bench +test=workload +period_ns=$(PERIOD_NS) +loop_limit=$(LOOP_DEMO_LIMIT) \
+	  > $(LOOP_DEMO_DIR)/workload.log 2>&1 || true
+	@verdict=$$(grep -v '^- ' $(LOOP_DEMO_DIR)/workload.log | tail -n 1); \
+	first=$$(grep -m 1 '^MISMATCH' $(LOOP_DEMO_DIR)/workload.log); \
+	echo "$$first"; \
+	if [ "$$verdict" != "BENCH FAIL" ]; then \
+	  echo "bench-loop-demo: the workload gave '$$verdict' with the loop bound at $(LOOP_DEMO_LIMIT) cycles"; exit 1; \
+	fi; \
+	case "$$first" in \
+	  *"loop bound of $(LOOP_DEMO_LIMIT)"*) ;; \
+	  *) echo "bench-loop-demo: the workload failed, but not first on the loop bound"; exit 1 ;; \
+	esac; \
+	echo "bench-loop-demo: the check failed on a loop bound of $(LOOP_DEMO_LIMIT) cycles, as it must"
 
 # Two iterations, on cases that the model writes for that size. The runs
 # give both iterations dense peaks, drops, saturation and a reset, with swaps
