@@ -1,0 +1,65 @@
+# Register-file read paths of the routed block at SS, functional mode, with
+# sign-off's extracted parasitics. Run with PLATFORM_DIR, LAYOUT_ODB,
+# LAYOUT_SPEF and REPORT_FILE in the environment.
+set platform $::env(PLATFORM_DIR)
+foreach vt {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+read_db $::env(LAYOUT_ODB)
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(LAYOUT_SPEF)
+
+# Word registers of both banks and the read ports' select registers
+set words {}
+set selects {}
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  if {[string match {u_rf.g_bank*.word*} $name]} {
+    lappend words $cell
+  } elseif {[string match {u_rf.g_port*.select*} $name]} {
+    lappend selects $cell
+  }
+}
+if {[llength $words] == 0 || [llength $selects] == 0} {
+  error "rf_read_paths: [llength $words] word and [llength $selects] select registers found"
+}
+
+proc worst {args} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    error "rf_read_paths: no path for $args"
+  }
+  return [lindex [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $paths] 0]
+}
+
+set read [worst -from [concat $words $selects]]
+set address [worst -to $selects]
+set block [worst]
+
+set out [open $::env(REPORT_FILE) w]
+puts $out "register file: [llength $words] word registers, [llength $selects] select registers"
+foreach {label path} [list "read data (word and select registers onward)" $read \
+                          "read address (into the select registers)" $address \
+                          "whole block" $block] {
+  puts $out [format "%-46s slack %6.1f ps  %s -> %s" $label [sta::time_sta_ui [$path slack]] \
+    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+}
+close $out
+
+report_checks -path_delay max -from [concat $words $selects] -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 >> $::env(REPORT_FILE)
+
+# Both read paths must close in the one cycle.
+foreach path [list $read $address] {
+  if {[$path slack] < 0} {
+    puts "rf_read_paths: FAIL, [get_full_name [$path endpoint]] misses by [sta::time_sta_ui [expr {-[$path slack]}]] ps"
+    exit 1
+  }
+}
+puts "rf_read_paths: PASS"
