@@ -12,6 +12,7 @@
 #   make final        final DEF, netlist, parasitics and the merged GDS
 #   make views        abstract, netlist, parasitics, timing models and hand-off
 #                     constraints by mode and corner   build/flow/views/
+#   make check-abstract-demo   the abstract check fails on a model with a pin turned round
 #   make checks       floorplan and scan (placed and routed), clock tree, SLVT share,
 #                     cell count, the routed design's DRC, slack, placement, supply
 #                     and routing (check-flow)
@@ -156,8 +157,8 @@ VIEW_RUN = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb V
 VIEW_MODES = func shift
 HANDOFF_SDC = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/buyo_cfr_$(mode)_$(corner).sdc))
 
-.PHONY: views check-handoff-demo
-views: $(VIEW_DIR)/buyo_cfr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/buyo_cfr_$(corner).lib) $(HANDOFF_SDC)
+.PHONY: views check-abstract-demo check-handoff-demo
+views: $(VIEW_DIR)/abstract_check.txt $(HANDOFF_SDC)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/buyo_cfr.gds
 	rm -f $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
 	ls -l $(VIEW_DIR)
@@ -166,15 +167,39 @@ $(VIEW_DIR)/buyo_cfr.sdc: constraints/func.sdc
 	mkdir -p $(VIEW_DIR)
 	grep -v "^ *set_driving_cell" $< > $@
 
-$(VIEW_DIR)/buyo_cfr.lef: $(FLOW_RESULTS)/6_final.gds flow/views.tcl scripts/check_abstract.py
+$(VIEW_DIR)/buyo_cfr.lef: $(FLOW_RESULTS)/6_final.gds flow/views.tcl
 	mkdir -p $(VIEW_DIR)
 	$(VIEW_RUN) VIEW_KIND=abstract VIEW_CORNER=slow $(PNR_SCRIPT) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1
-	$(PYTHON) scripts/check_abstract.py $@ --netlist $(VIEW_DIR)/buyo_cfr.v
 
 $(VIEW_DIR)/buyo_cfr_%.lib: $(FLOW_RESULTS)/6_final.gds flow/views.tcl $(VIEW_DIR)/buyo_cfr.sdc
 	$(VIEW_RUN) VIEW_KIND=timing VIEW_CORNER=$* $(PNR_SCRIPT) flow/views.tcl > $(VIEW_DIR)/timing_$*.log 2>&1
 	grep -A1 "worst slack" $(VIEW_DIR)/timing_$*.log
 	test -f $@
+
+# Abstract check: the reserved M7 tracks, the M9 power pins, and the pins of
+# the abstract and of both timing models against the netlist's ports. The
+# report is kept only when the check passes.
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/buyo_cfr_$(corner).lib)
+abstract_check = $(PYTHON) scripts/check_abstract.py $(VIEW_DIR)/buyo_cfr.lef --netlist $(VIEW_DIR)/buyo_cfr.v \
+  $(addprefix --liberty ,$(1)) > $(2)
+
+$(VIEW_DIR)/abstract_check.txt: $(VIEW_DIR)/buyo_cfr.lef $(VIEW_LIBS) scripts/check_abstract.py
+	@$(call abstract_check,$(VIEW_LIBS),$@.new); status=$$?; cat $@.new; test $$status -eq 0
+	mv $@.new $@
+
+# The same check with the FF model's out_valid turned to an input; passes
+# only when the check fails on that pin.
+ABSTRACT_DEMO_LIB = $(VIEW_DIR)/demo/buyo_cfr_fast.lib
+check-abstract-demo: $(VIEW_DIR)/abstract_check.txt
+	mkdir -p $(VIEW_DIR)/demo
+	sed '/pin("out_valid")/,/direction/ s/direction : output;/direction : input;/' $(VIEW_DIR)/buyo_cfr_fast.lib \
+	  > $(ABSTRACT_DEMO_LIB)
+	@if $(call abstract_check,$(VIEW_DIR)/buyo_cfr_slow.lib $(ABSTRACT_DEMO_LIB),$(VIEW_DIR)/demo/abstract.log); then \
+	  echo "check-abstract-demo: the check passed a model with out_valid turned to an input"; exit 1; \
+	fi; \
+	grep -E "^pins of buyo_cfr_fast.lib +FAIL .*out_valid" $(VIEW_DIR)/demo/abstract.log \
+	  || { cat $(VIEW_DIR)/demo/abstract.log; echo "check-abstract-demo: the check failed, but not on out_valid"; exit 1; }; \
+	echo "check-abstract-demo: the check failed on the bad file, as it must"
 
 # Hand-off constraints by mode and corner: the sign-off constraints with the
 # port budgets as plain delays against clk, from the clock arrival that

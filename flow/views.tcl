@@ -101,4 +101,23 @@ report_worst_slack -min
 
 # The model adds the clock's source latency itself.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name buyo_cfr_$::env(VIEW_CORNER) $out/buyo_cfr_$::env(VIEW_CORNER).lib
+set model $out/buyo_cfr_$::env(VIEW_CORNER).lib
+write_timing_model -library_name buyo_cfr_$::env(VIEW_CORNER) $model
+
+# Header of the model
+set note "  /*
+   * Buyo-CFR at the $corner_tag corner, written from the routed layout with the
+   * parasitics extracted from it (buyo_cfr_$::env(VIEW_CORNER).spef).
+   * The SRAMs (fakeram7_256x32) have a typical-only Liberty view, which the
+   * constraints derate by 10% either way. Every arc whose path passes
+   * through an SRAM is therefore an estimate.
+   */"
+set file [open $model]
+set text [read $file]
+close $file
+if {![regsub {\nlibrary \([^\n]*\{\n} $text "&$note\n" text]} {
+  error "views: no library group in $model"
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
