@@ -1,4 +1,4 @@
-# Equivalence of the flow's last netlist with the RTL (eqcheck). Included by
+# Equivalence of the hand-off netlist with the RTL (eqcheck). Included by
 # tools.mk.
 #
 # The reference is the RTL as gatesyn writes it for the check. Scan is
@@ -10,7 +10,9 @@
 # 2 is no answer, which may hide a fault.
 
 EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
-EQ_NETLIST = $(FLOW_RESULTS)/6_final.v
+# The views' netlist, which the abstract's session writes. VIEW_DIR is set
+# after this file is read, so its folder is named here.
+EQ_NETLIST = $(FLOW_DIR)/views/buyo_cfr.v
 EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(EQ_LIB_DIR)/fakeram7_256x32.lib
@@ -18,7 +20,7 @@ EQ_LIST = $(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))
 comma = ,
 
 .PHONY: equivalence
-equivalence: $(FLOW_RESULTS)/6_final.gds tools/eqcheck.job scripts/drop_ports.py
+equivalence: $(EQ_NETLIST:.v=.lef) tools/eqcheck.job scripts/drop_ports.py
 	test -n "$(realpath $(BUILD_DIR))"
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -27,6 +29,7 @@ equivalence: $(FLOW_RESULTS)/6_final.gds tools/eqcheck.job scripts/drop_ports.py
 	  || (tail -20 $(EQ_DIR)/ref.log; exit 1)
 	$(PYTHON) scripts/drop_ports.py $(EQ_NETLIST) scan_out -o $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e "/^#/d" -e "s|@LIBS@|$(EQ_LIST)|" tools/eqcheck.job > $(EQ_DIR)/job.yaml
+	sed -e "/^#/d" -e "s|@LIBS@|$(EQ_LIST)|" $(if $(EQ_THREADS),-e "s/^threads: .*/threads: $(EQ_THREADS)/") \
+	  tools/eqcheck.job > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -15 eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
