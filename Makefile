@@ -26,6 +26,10 @@ help:
 	@echo "make scan-sim    scan shift of the final netlist | scan-sim-demo: the same on a cut chain"
 	@echo "make place-picture | route-picture"
 	@echo "make early       sign-off's early checks on the placed design"
+	@echo "make exceptions  timing exceptions of the constraints | exceptions-demo: the same on a multicycle path"
+	@echo "make rf-read-paths   register-file read paths at SS with the last sign-off's parasitics"
+	@echo "make bench-loop-demo   the testbench's loop check on a bound below the measured loop"
+	@echo "make check-abstract-demo   the abstract check on a Liberty model with a pin turned round"
 	@echo "make signoff     the whole sign-off from a clean checkout (outside CI)"
 
 # Sign-off of the function. A miss listed in signoff/pending leaves the
@@ -37,7 +41,35 @@ function:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-test: model-test check-cases bench bench-iterations2 xprop xprop-demo function checks check-floorplan-demo early equivalence
+test: model-test check-cases bench bench-iterations2 bench-loop-demo xprop xprop-demo function checks \
+  check-floorplan-demo exceptions exceptions-demo early equivalence check-abstract-demo
 
-signoff: checks equivalence views check-handoff-demo scan-sim scan-sim-demo
+signoff: checks equivalence views check-abstract-demo check-handoff-demo scan-sim scan-sim-demo exceptions
 	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full
+	$(MAKE) --no-print-directory rf-read-paths
+
+# Timing exceptions of the sign-off constraints: only the reset bound
+.PHONY: exceptions exceptions-demo rf-read-paths
+exceptions:
+	$(PYTHON) scripts/check_exceptions.py constraints/func.sdc constraints/shift.sdc
+
+# The same check on constraints with a multicycle path on the register
+# file's read; passes only when the check fails.
+exceptions-demo:
+	mkdir -p $(BUILD_DIR)/exceptions_demo
+	{ cat constraints/func.sdc; echo "set_multicycle_path 2 -setup -from [get_cells u_rf.*]"; } \
+	  > $(BUILD_DIR)/exceptions_demo/func.sdc
+	@if $(PYTHON) scripts/check_exceptions.py $(BUILD_DIR)/exceptions_demo/func.sdc > $(BUILD_DIR)/exceptions_demo/check.log; then \
+	  echo "exceptions-demo: the check passed a multicycle path"; exit 1; \
+	fi; \
+	grep -E "NOT ALLOWED|FAIL" $(BUILD_DIR)/exceptions_demo/check.log; \
+	echo "exceptions-demo: the check failed on the bad constraints, as it must"
+
+# Register-file read paths at SS on the routed block, with the parasitics
+# that the last whole sign-off run extracted
+RF_REPORT = $(FLOW_DIR)/rf_read_paths.txt
+rf-read-paths: $(FLOW_RESULTS)/6_final.gds scripts/rf_read_paths.tcl
+	test -f $(SIGNOFF_OUT)/full/parasitics/SS.spef
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef \
+	  REPORT_FILE=$(RF_REPORT) $(PNR_SCRIPT) scripts/rf_read_paths.tcl > $(FLOW_DIR)/rf_read_paths.log 2>&1; \
+	  status=$$?; head -4 $(RF_REPORT); tail -1 $(FLOW_DIR)/rf_read_paths.log; test $$status -eq 0
