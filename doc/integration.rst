@@ -10,14 +10,14 @@ specification.
 Outline and pins
 ----------------
 
-The block is a rectangle of 211.41 x 132.30 um (27,969.5 um2, run 35), with
-its origin at the lower-left corner. The samples enter on the west edge and
-leave on the east edge at the same height, so that eight instances can stand
-in a row with each block's outputs facing its neighbour's inputs. The packet
-channel is also on the west edge, and the clock, reset and scan ports are on
-the south edge. Signal pins are 24 nm wide and reach 84 nm into the block.
+The block is a rectangle of 211.41 x 132.30 um (27,969.5 um2, run 36), with
+its origin at the lower-left corner. The samples enter on the west edge from
+the upconverter, 46 to 66 um above the south edge, and leave on the east edge
+towards predistortion, 46 to 49 um above it, so the sample buses of the
+transmit path's row run straight across the block. The packet channel is also
+on the west edge, and the clock, reset and scan ports are on the south edge. Signal pins are 24 nm wide and reach 84 nm into the block.
 
-The table is written by ``scripts/pin_table.py`` from the abstract of run 35.
+The table is written by ``scripts/pin_table.py`` from the abstract of run 36.
 Positions are the pin centres along their edge, from the die's south edge for
 the west and east edges and from its west edge for the south edge.
 
@@ -77,8 +77,8 @@ The parasitics of the views come from the layout tool's extraction, with
 the platform's rules. On this layout it gives about 10% more wire capacitance
 than the extraction that sign-off uses, so the views' own timing sessions
 read +1.4 ps of setup slack at SS where sign-off reads +9.8 ps, and +2.7 ps
-of hold slack at FF where sign-off reads +4.3 ps. The Liberty models and the hand-off
-constraints' clock arrivals are written from these parasitics.
+of hold slack at FF where sign-off reads +4.3 ps. The Liberty models and the
+hand-off constraints' clock arrivals are written from these parasitics.
 
 The abstract check (part of ``make views``) fails unless the abstract, the
 netlist and both Liberty models name the same pins with the same directions,
@@ -101,7 +101,7 @@ The block has one clock, ``clk``, at 1.41 GHz (709 ps) in functional use and
 100 MHz in scan shift. Its tree is built inside the block from the ``clk``
 port on the south edge, and the SRAMs' clock pins hang on the same tree as
 the flip-flops. The insertion delay from the port to the registers, on the
-extracted layout of run 35, is:
+extracted layout of run 36, is:
 
 ======  ========================  =============================
 Corner  Mean arrival at the       Arrival at the reference
@@ -115,14 +115,14 @@ FF      156                       142.5 to 165.0
 The reference flip-flop is the one nearest the mean arrival, from which the
 port budgets are counted (Hand-off constraints below). The skew over every
 register is 35.4 ps at TT, and the port registers lie within 19.5 ps of the
-mean. The
-Liberty models carry the insertion delay as the latency of their clock pin.
-The top balances the block like any macro with a built tree: it delivers
-``clk`` to the block's pin early by the insertion delay of its corner, so
-that the block's registers and the top's registers that exchange data with
-it see the same arrival. Eight instances in a row need the same insertion
-at each block's pin, and the skew that the top allows between two blocks
-comes off the port budgets below.
+mean. The Liberty models carry the insertion delay as the latency of their
+clock pin.
+
+The top balances the block like any macro with a built tree. It delivers
+``clk`` to the block's pin earlier than to its own registers by the block's
+insertion delay at each corner, so that the block's port registers and the
+top's registers on the other side of each port see the same arrival. Any
+skew that the top leaves between the two comes off the port budgets below.
 
 ``rst_n`` is asynchronous and can be driven from any domain. It sets two
 synchronizer flip-flops at once and is released on the clock, and a maximum
@@ -177,7 +177,7 @@ at that flip-flop to each input delay and subtracts it from each output
 delay. The arrival is measured on the routed layout at each corner, early and
 late, and each bound takes the one that is harder on it. The header of each
 file names the flip-flop and the two figures. For the layout of this release
-they are:
+(run 36) they are:
 
 ======  =================  ================
 Corner  Early arrival, ps  Late arrival, ps
@@ -201,7 +201,7 @@ the block's port with the skew it allows against its own registers.
 extracted wires of its corner, and fails unless it is read without error and
 every port path meets. On the released layout the input slack under the
 hand-off files equals that under the sign-off constraints (within 0.1 ps),
-and the output slack is 0.1 to 11.6 ps smaller, because the sign-off
+and the output slack is 3.7 to 11.6 ps smaller, because the sign-off
 constraints share the clock path with the reference flip-flop and recover
 its common pessimism (run record on the hand-off constraints).
 
@@ -226,7 +226,7 @@ or with its own M9 straps on the same tracks.
 The specification allows a static drop of 3% a rail (21 mV at 0.7 V) from the
 top's supply to the cells, and the drops of the two levels add. Fed at its M9
 pins, the block drops 5.8 mV (0.83%) at TT with the workload's activity (run
-35, estimate, because the SRAMs' share rests on their typical-only view and 3
+36, estimate, because the SRAMs' share rests on their typical-only view and 3
 mW each on top). That leaves 15.2 mV (2.17%) for the top's grid from its bumps
 to the block's M9 pins, for each instance.
 
@@ -234,7 +234,7 @@ Power
 -----
 
 At TT, with the activity of the testbench's sustained workload, the block
-takes 64.9 mW (run 35), of which the nine SRAMs take 31.3 mW. The SRAMs'
+takes 64.9 mW (run 36), of which the nine SRAMs take 31.3 mW. The SRAMs'
 figure, and so the total, is an estimate: their Liberty power plus 3 mW each,
 as the specification allows. Eight instances take about 519 mW. Only TT was
 computed, so leakage at SS and FF is not in these figures.
@@ -259,5 +259,5 @@ The test controller drives the chains as follows:
 #. Set ``scan_en`` to 0 and give the capture edge, then shift again.
 
 In functional use ``scan_en`` must be held at 0. The scan-shift simulation of the final
-netlist (``make scan-sim``, run 35) shifted a pattern through every chain and
+netlist (``make scan-sim``, run 36) shifted a pattern through every chain and
 returned it.

@@ -48,6 +48,7 @@ Run   What changed                         Stage    WNS (ps)  TNS (ps)  Hold WNS
 33    lane fence from the south edge       final    +1.4      0         +5.4      26        0     16,775     lane_fences.rst
 34    lanes and combiner fenced            grt      +3.3      0                   34        --    16,726     lane_fences.rst
 35    run 33 from a clean checkout         final    +9.8      0         +4.3      26        0     16,775     signoff.rst
+36    release 1.0, clean checkout          final    +9.8      0         +4.3      26        0     16,775     release_1_0.rst
 ====  ===================================  =======  ========  ========  ========  ========  ====  =========  ==============================
 
 Runs 1 and 2 had earlier RTL than runs 3 to 6, which share one copy of it.
@@ -70,3 +71,7 @@ of 2c85090 and the same netlist; slack of 33 is the final report's (SS setup,
 FF hold). Run 35 is commit 6e397f7 built by ``make signoff`` in a fresh clone
 with an empty build folder; its final DEF equals run 33's byte for byte, and
 its slack and hold are sign-off's.
+Run 36 is release 1.0, commit 1473ea0, built by ``make signoff`` in a fresh
+clone with an empty build folder and then judged by ``signoff run --release``
+on the same build; its final DEF equals run 33's byte for byte, and its
+slack and hold are sign-off's.

@@ -1,6 +1,10 @@
 Sign-off
 ========
 
+This record is of run 35. Release 1.0 (run 36, commit 1473ea0) repeated it
+from a clean checkout with the same layout and the same figures, and is
+recorded in the release record beside this file.
+
 The layout is signed off from a clean checkout. Commit 6e397f7 was cloned
 afresh, ``build/`` was linked to an empty folder, and ``make signoff`` built
 synthesis, the layout to GDS, the project's checks, the equivalence check,

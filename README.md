@@ -13,31 +13,39 @@ adaptive pulse builder.
 
 <img src="runs/routed.png" alt="Routed layout" width="420">
 
+**Release 1.0 is signed off.** It is commit 1473ea0. A fresh clone of that commit
+with an empty build folder ran `make signoff` to SIGNOFF PASS (run 36), and
+`signoff run signoff/buyo_cfr.toml --release` on the same build also ended in
+SIGNOFF PASS with nothing open. Commits after 1473ea0 change records and
+documents only. The release record is [runs/release_1_0.rst](runs/release_1_0.rst).
+`make views` builds the hand-off views (GDS, LEF, Liberty at SS and FF,
+netlist, SPEF, and constraints by mode and corner) into `build/flow/views/`;
+[doc/integration.rst](doc/integration.rst) says how a top uses them.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
-registers are in [doc/interface.rst](doc/interface.rst), the review findings in
-[doc/design_review.rst](doc/design_review.rst) and the notes for chip
-integration in [doc/integration.rst](doc/integration.rst).
+registers are in [doc/interface.rst](doc/interface.rst) and the review
+findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures are from `make signoff` in a fresh clone of commit 6e397f7 with an
-empty build folder, which ended in SIGNOFF PASS (run 35 in
-[runs/runs.rst](runs/runs.rst), record [runs/signoff.rst](runs/signoff.rst)),
-and from the project's own checks in the same run.
+Figures are from run 36 (`make signoff` on a fresh clone of 1473ea0), from
+sign-off and from the project's own checks in the same run. Figures marked
+(estimate) rest on the SRAMs' typical-only Liberty view.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Clock at SS, 0.63 V, 100 C, 5% OCV | 709 ps | setup +9.8 ps (func), +287.2 ps (shift) | sign-off slack |
-| Hold at SS and FF, both modes | >= 0 | +4.3 ps at FF, +16.9 ps at SS | sign-off slack |
+| Hold at SS and FF, both modes | >= 0 | +4.3 ps at FF (an SRAM write-data path, estimate), +16.9 ps at SS | sign-off slack |
 | Throughput | 491.52 Msps | 491.52 Msps (`sample_msps`) | bench, workload run |
 | Adaptation loop | <= 640 cycles | 216 at the sustained cadence, 460 worst (input gap across a swap) | bench, `loop_cycles` |
 | Latency an iteration, same every run | <= 150 periods, spread 0 | 80, spread 0 | bench, `latency_periods`, `iterations` = 1 |
 | Die area (frozen outline) | <= 27,970 um2 | 27,969.5 um2 | sign-off goals |
-| Static IR drop a rail | <= 3% | 0.83% (5.8 mV) | sign-off ir |
+| Static IR drop a rail | <= 3% | 0.83% (5.8 mV, estimate) | sign-off ir |
+| Power at TT, workload | (none) | 64.9 mW, SRAMs 31.3 mW (estimate) | sign-off power |
 | SLVT share | <= 25% | 7.4% of final cells | `make check-slvt` |
 | Starting utilization, outline | 58%, 1.6:1 east-west | 58.0%, 211.41 x 132.30 um (1.598:1) | `make check-floorplan` |
 | Register-file region | < 1/3 of core | 14.8% | `make check-floorplan` |
-| Lanes beside the register file | half of each lane within 41.5 um | 99 to 100%, medians 19.5 to 22.2 um | `make check-floorplan` |
+| Lanes beside the register file | half of each lane within 41.5 um | 99 to 100% placed (98 to 100% routed), medians 19.5 to 22.2 um | `make check-floorplan` |
 | Pin edges, reserved M7 tracks, M2 to M7 | as specified | pass, placed and routed | `make checks` |
 | Port registers to mean clock arrival | <= 30 ps | 19.5 ps | sign-off clocks |
 | Scan | 16 chains, equal length | 16 chains of 1,068 to 1,069, every pattern returned | `make check-floorplan`, `make scan-sim` |
@@ -45,26 +53,43 @@ and from the project's own checks in the same run.
 | DRC, LVS, router | clean | 0 in 222 of 308 windows over seven draws; pass; 0 | sign-off, [runs/drc_windows.rst](runs/drc_windows.rst) |
 | Coverage, mutants | 90%; 26/30, 14/20 | 100%; 29/30, 18/20 | sign-off |
 
-## Status
+## Acceptance
 
-The design is signed off: SIGNOFF PASS at the one level from a clean checkout
-of commit 6e397f7, with the project's checks passing. CI (`.ci/run`) passed
-on that commit in a clean clone with an empty HOME in 22 minutes. Open points:
+The statement of work accepts the block on three results.
 
-- RTL freeze is declared at commit 2c85090. Since then the RTL changed only
-  to let a build choose the iteration count (`CFR_ITERATIONS`); the synthesized
-  netlist is unchanged byte for byte and proved equivalent to the RTL.
-- `ITERATIONS` is 1, set by the first synthesis count (two iterations came to
-  96,571 synthesized and 102,661 placed cells against the planned 80,000;
-  [runs/first_synthesis.rst](runs/first_synthesis.rst)). CI also runs the
-  testbench at two iterations on the model's cases for that size, in five
-  runs ([runs/iterations_two.rst](runs/iterations_two.rst)); that size has
-  never been synthesized or timed. Three iterations would miss the 640-cycle
-  loop (691 cycles with the present frame constants), because the first
-  sample that every iteration cancels with the new pulse must pass all three
-  iterations after the swap. Meeting it would take a swap 51 cycles earlier,
-  for which the pulse builder would have to write two taps a cycle
-  (specification, Timing constants).
+**The read ports close in one cycle with no timing exception.** On the
+routed block at SS, with the parasitics that sign-off extracted in run 36,
+the worst register-file read path (from a word or select register through the
+read port into a lane) has +82.6 ps of slack, and the worst path into the
+read ports' select registers +110.8 ps (`make rf-read-paths`, part of
+`make signoff`). The constraints hold no false or multicycle path: the only
+exceptions are the bound on the asynchronous reset, a maximum delay and a hold
+false path from `rst_n` in each mode (`make exceptions`, which fails on any
+other, as `make exceptions-demo` shows).
+
+**The register file and its port logic lie beside the lanes in a region under
+a third of the core.** The register-file fence covers 14.8% of the core, with
+every register-file cell inside it, and each lane has 99 to 100% of its cells
+within 41.5 um of the fence at placement, and 98 to 100% after routing
+(`make check-floorplan`, run 36).
+[runs/placed_modules.png](runs/placed_modules.png) marks the fences, the read
+ports and the three lanes on the placed layout.
+
+**Each weight change takes effect within the loop bound under the sustained
+workload.** The testbench checks every weight change against 640 cycles as it
+happens and fails on the first that misses. In sign-off's bench run of the
+workload (run 36) it printed `LOOP 9 weight changes checked as they
+happened, worst 216 cycles, bound 640`; over the twelve runs the worst change
+took 460 cycles (`close_169`). `make bench-loop-demo` shows the check failing
+at a bound of 200 cycles.
+
+## Open and estimated
+
+- The SRAMs have a typical-only Liberty view, derated by 10% either way, so
+  their paths, the power and the static drop are estimates.
+- Sign-off's DRC deck reads 62 of the die's 308 windows a run. Seven draws on
+  the final layout read 222 of them without a marker, and 86 were never read
+  ([runs/drc_windows.rst](runs/drc_windows.rst)).
 - Three mutants survive within the bars, each unobservable at the ports: a
   reset of a register that reloads every cycle (`u_adapter.select_square`), a
   stray store strobe of output queue entry 12, which the queue never reaches
@@ -72,20 +97,32 @@ on that commit in a clean clone with an empty HOME in 22 minutes. Open points:
   specification, Packet input; [runs/queue_fill.rst](runs/queue_fill.rst)),
   and an extra clock edge to an idle SRAM (`ce | rst` inverted). The queue
   bound is argued and simulated, not proved formally.
-- The SRAMs have a typical-only Liberty view, so their paths, power and the
-  drop are estimates. Sign-off's DRC deck samples 62 of the die's 308 windows
-  a run; seven draws on the final layout read 222 of them, and 86 were never
-  read. Global route ends with 26 tracks of overflow, which detailed routing
-  clears (0 violations).
-- The hold margin at FF is thin (+4.3 ps, an SRAM write-data path), and the
-  lane fence cost 3.3 ps of setup and raised clock skew from 23.2 to 35.4 ps
-  ([runs/lane_fences.rst](runs/lane_fences.rst)).
-- The hand-off constraints (`make views`) stand alone and are checked against
-  the block, but no top-level session has read them
-  ([runs/handoff_constraints.rst](runs/handoff_constraints.rst)).
+- `ITERATIONS` is 1, set by the first synthesis count (two iterations came to
+  96,571 synthesized and 102,661 placed cells against the planned 80,000;
+  [runs/first_synthesis.rst](runs/first_synthesis.rst)). CI also runs the
+  testbench at two iterations in five runs
+  ([runs/iterations_two.rst](runs/iterations_two.rst)); that size has never
+  been synthesized or timed. Three iterations would miss the 640-cycle loop
+  (691 cycles with the present frame constants), because the first sample
+  that every iteration cancels with the new pulse must pass all three
+  iterations after the swap. Meeting it would take a swap 51 cycles earlier,
+  for which the pulse builder would have to write two taps a cycle
+  (specification, Timing constants).
+- The hold margin at FF is thin (+4.3 ps, an SRAM write-data path).
+- The views' parasitics come from the layout tool's extraction, which gives
+  about 10% more wire capacitance than sign-off's, so the views' own sessions
+  read +1.4 ps of setup at SS against sign-off's +9.8 ps. The hand-off
+  constraints stand alone and are checked against the block, but no top-level
+  session has read them or the views.
+- The rtl check rests on random cycles for 1,854 of 51,913 compare points
+  (the equivalence check proves the hand-off netlist). Global route ends with
+  26 tracks of overflow, which detailed routing clears.
 - The scan-shift simulation (`make scan-sim`, part of `make signoff`, not of
   CI) runs the part of the final netlist that shifting depends on, with a
   zero-delay model of the scan flip-flop of its own.
+- RTL freeze is at commit 2c85090. Since then the RTL changed only to let a
+  build choose the iteration count (`CFR_ITERATIONS`); the synthesized
+  netlist is unchanged byte for byte.
 
 ## Building and testing
 
@@ -96,16 +133,20 @@ CI runs `.ci/run`, which calls the test command:
 That first checks that the tools below are installed
 (`tools/check_installed.sh`), then runs the reference model's tests, the
 project's checks on their bad cases, the testbench at one iteration and, on
-the model's cases for that size, at two, the four-state reset check, sign-off
-of lock, design, bench, coverage and mutants, synthesis and the layout flow at
-full size through detailed routing and GDS, the project's floorplan, lane,
-scan, routed-track, clock, SLVT and cell-count checks and the floorplan
-check's demo on a moved lane, sign-off's early checks on the placed design,
-and the equivalence check of the final netlist against the RTL.
-`make signoff` builds the whole flow to GDS, the views with the hand-off
-constraints for each mode and corner, and the scan-shift simulation, and runs
-the full sign-off; it runs outside CI. `make help` lists the stages (`synth`, `floorplan`, `place`,
-`cts`, `route`, `final`, `views`, `checks`, `equivalence`).
+the model's cases for that size, at two, the loop check's demo, the
+four-state reset check, sign-off of lock, design, bench, coverage and
+mutants, synthesis and the layout flow at full size through detailed routing
+and GDS, the project's floorplan, lane, scan, routed-track, clock, SLVT and
+cell-count checks and the floorplan check's demo on a moved lane, the
+exception check and its demo, sign-off's early checks on the placed design,
+the equivalence check of the hand-off netlist against the RTL, and the
+abstract check on the LEF, the netlist and both timing models with its demo.
+`make signoff` builds the whole flow to GDS, every hand-off view with the
+constraints for each mode and corner, and the scan-shift simulation, runs
+the full sign-off, and then reports the register-file read paths with
+sign-off's parasitics; it runs outside CI. `make help` lists the stages
+(`synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`, `checks`,
+`equivalence`) and the demos.
 
 Each stage keeps a stamp of its inputs' content in `build/` and runs again
 only when that content changes. `build/` may be a link to a cache folder.
