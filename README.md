@@ -62,7 +62,8 @@ routed block at SS, with the parasitics that sign-off extracted in run 36,
 the worst register-file read path (from a word or select register through the
 read port into a lane) has +82.6 ps of slack, and the worst path into the
 read ports' select registers +110.8 ps (`make rf-read-paths`, part of
-`make signoff`). The constraints hold no false or multicycle path: the only
+`make signoff`). That session uses the layout tool's timer, which reads +9.1
+ps for the whole block where sign-off reads +9.8 ps. The constraints hold no false or multicycle path: the only
 exceptions are the bound on the asynchronous reset, a maximum delay and a hold
 false path from `rst_n` in each mode (`make exceptions`, which fails on any
 other, as `make exceptions-demo` shows).
