@@ -25,7 +25,9 @@ SPEF at SS and FF, and the constraints of each mode at SS and FF), runs the
 project's checks and their demos, the equivalence check and the scan-shift
 simulation, and then the whole sign-off, and reports the register-file read
 paths. Run 36 took 30 minutes on 15 cores with the flow at 8
-threads, and the release run took 22 more.
+threads, and the release run took 22 more. CI (``.ci/run``, which runs ``make test``) passed
+in 755 s on a clean clone of 6a53c0c, which adds this record and the README
+to the release commit, with an empty HOME.
 
 Results
 -------

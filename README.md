@@ -17,7 +17,8 @@ adaptive pulse builder.
 with an empty build folder ran `make signoff` to SIGNOFF PASS (run 36), and
 `signoff run signoff/buyo_cfr.toml --release` on the same build also ended in
 SIGNOFF PASS with nothing open. Commits after 1473ea0 change records and
-documents only. The release record is [runs/release_1_0.rst](runs/release_1_0.rst).
+documents only, and CI (`.ci/run`) passed on a clean clone of 6a53c0c, the
+first of them, with an empty HOME in 13 minutes. The release record is [runs/release_1_0.rst](runs/release_1_0.rst).
 `make views` builds the hand-off views (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, and constraints by mode and corner) into `build/flow/views/`;
 [doc/integration.rst](doc/integration.rst) says how a top uses them.
