@@ -113,7 +113,7 @@ T6     medium    The RTL had only been simulated at one      ``CFR_ITERATIONS`` 
 T7     low       A surviving mutant on output queue entry    The queue is shown never to hold more       interface specification, Packet
                  12 was said to matter only when the queue   than 30 of its 32 entries, so the stray     input; hand mutants and a stress
                  fills.                                      write cannot be seen. No run is added.      run (run record on entry 12)
-T8     medium    Sign-off's DRC had read 62 of the die's     Six further draws of the deck's windows     run record on the DRC windows
+T8     medium    Sign-off's DRC had read 62 of the die's     Twelve further draws of the deck's windows  run record on the DRC windows
                  308 windows.                                on the final layout, each in its own run;
-                                                             222 windows read, none with a marker.
+                                                             262 windows read, none with a marker.
 =====  ========  ==========================================  ==========================================  ================================

@@ -20,15 +20,39 @@ seed 5     62          16                       0           34,110         1,207
 seed 6     62          10                       0           33,079         1,147 s
 =========  ==========  =======================  ==========  =============  ========
 
-Together the seven draws read 222 of the 308 windows (72%), and none has a
-marker outside the rules that stock blocks break too, which the check does
+The seven draws above were counted again with ``scripts/drc_windows.py``,
+which places each window file on the die's grid of 22 x 14 windows by the
+wire ends clipped at its border (or, for a window over an SRAM that holds only
+straps, by the centre of what it holds). It finds 220 windows in them; the
+first count of 222, by the centre of each window's shapes, placed two windows
+over the SRAMs differently.
+
+Release 1.0 (run 36) has the same layout. Its whole sign-off drew the same
+62 windows as run 35's, and six more draws ran on its build, four at a time
+with three threads each:
+
+=========  ==========  =======================  ==========  =============  ========
+Draw       Windows     New to the earlier ones  Violations  Stock markers  Time
+=========  ==========  =======================  ==========  =============  ========
+seed 7     62          10                       0           31,340         1,041 s
+seed 8     62          8                        0           33,523         1,068 s
+seed 9     62          7                        0           32,482         1,112 s
+seed 10    62          6                        0           32,563         1,083 s
+seed 11    62          6                        0           32,826         1,090 s
+seed 12    62          5                        0           30,839         1,056 s
+=========  ==========  =======================  ==========  =============  ========
+
+Together the thirteen draws read 262 of the 308 windows (85%), and none has
+a marker outside the rules that stock blocks break too, which the check does
 not judge. Every draw also held the GDS to the database (wires, vias, pins
-and cells). Windows were told apart by the centre of the shapes cut for each
-one, read from the window GDS files that each run keeps (``drc/window*.gds``).
+and cells). The last line of the count::
 
-The same six seeds had run earlier on run 31's layout, before
-the lane fences: with sign-off's own draw they read 219 windows, also without
-a violation.
+    drc windows: 262 of 308 read, 46 never read
 
-Not covered: 86 windows, over a quarter of the die, were in no draw on the
-final layout, so the deck has not read them.
+Each seed added fewer new windows than a uniform draw would, so the draws do
+not favour the unread windows, and further seeds were not run.
+
+Not covered: 46 windows, 15% of the die, were in no draw on the final layout,
+so the deck has not read them. 33 of them lie in the four northern rows,
+over the pulse SRAMs, whose own layout is a black box; the rest are scattered,
+five of them along the west edge (column 0).

@@ -100,9 +100,10 @@ Not checked
 - The SRAMs have a typical-only Liberty view, derated by 10% either way, so
   their paths, their power, the total power and the static drop are
   estimates, and so are the SRAM arcs of the timing models.
-- The DRC deck read 62 of the die's 308 windows in each run. Over seven draws
-  on this layout 222 windows were read without a marker, and 86 were never
-  read (run record on the DRC windows).
+- The DRC deck read 62 of the die's 308 windows in each run. Over thirteen
+  draws on this layout 262 windows were read without a marker, and 46 were
+  never read, 33 of them over the pulse SRAMs (run record on the DRC
+  windows).
 - Three mutants survive, each unobservable at the ports (README, Open and
   estimated). The bound of 30 words on the output queue that makes one of
   them harmless is argued and simulated, not proved.

@@ -51,7 +51,7 @@ sign-off and from the project's own checks in the same run. Figures marked
 | Port registers to mean clock arrival | <= 30 ps | 19.5 ps | sign-off clocks |
 | Scan | 16 chains, equal length | 16 chains of 1,068 to 1,069, every pattern returned | `make check-floorplan`, `make scan-sim` |
 | Size | about 80,000 cells | 68,453 synthesized, 81,358 placed | sign-off size, placement |
-| DRC, LVS, router | clean | 0 in 222 of 308 windows over seven draws; pass; 0 | sign-off, [runs/drc_windows.rst](runs/drc_windows.rst) |
+| DRC, LVS, router | clean | 0 in 262 of 308 windows over thirteen draws; pass; 0 | sign-off, [runs/drc_windows.rst](runs/drc_windows.rst) |
 | Coverage, mutants | 90%; 26/30, 14/20 | 100%; 29/30, 18/20 | sign-off |
 
 ## Acceptance
@@ -89,8 +89,9 @@ at a bound of 200 cycles.
 
 - The SRAMs have a typical-only Liberty view, derated by 10% either way, so
   their paths, the power and the static drop are estimates.
-- Sign-off's DRC deck reads 62 of the die's 308 windows a run. Seven draws on
-  the final layout read 222 of them without a marker, and 86 were never read
+- Sign-off's DRC deck reads 62 of the die's 308 windows a run. Thirteen draws
+  on the final layout read 262 of them without a marker, and 46 were never
+  read, 33 of them over the pulse SRAMs
   ([runs/drc_windows.rst](runs/drc_windows.rst)).
 - Three mutants survive within the bars, each unobservable at the ports: a
   reset of a register that reloads every cycle (`u_adapter.select_square`), a
