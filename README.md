@@ -112,6 +112,9 @@ at a bound of 200 cycles.
   for which the pulse builder would have to write two taps a cycle
   (specification, Timing constants).
 - The hold margin at FF is thin (+4.3 ps, an SRAM write-data path).
+- The testbench's live loop check has two branches that no committed case
+  reaches: a weight change cut off by a reset before it takes effect, and a
+  count of changes that falls short. The model writes no case with either.
 - The views' parasitics come from the layout tool's extraction, which gives
   about 10% more wire capacitance than sign-off's, so the views' own sessions
   read +1.4 ps of setup at SS against sign-off's +9.8 ps. The hand-off
