@@ -1,10 +1,10 @@
 # Simulation targets: the testbench in Verilator and in Poppy, and the
 # four-state reset check. Included by the top-level Makefile, run from the root.
 
-SIM_BUILD ?= build/bench
+SIM_BUILD ?= $(BUILD_DIR)/bench
 SIM_JOBS ?= 8
 PYTHON ?= python3
-design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1) 2>/dev/null)
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[2])).get(sys.argv[1]) or []))' $(1) $(DESIGN_JSON) 2>/dev/null)
 ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(call design_field,files)
 endif
@@ -53,7 +53,7 @@ define verilator_bench
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(1)
 	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal \
-	  -j $(SIM_JOBS) $(addprefix -I,$(RTL_INCLUDES)) $(2) \
+	  -j $(SIM_JOBS) $(addprefix -I,$(RTL_INCLUDES)) $(addprefix -D,$(RTL_DEFINES)) $(2) \
 	  --top-module $(BENCH_TOP) -Mdir $(1) -o bench $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
 endef

@@ -56,7 +56,14 @@ set_keep_hierarchy -all -across
 set_keep_hierarchy cfr_pulse_rf
 
 set_thread_count 4
-read_rtl -top $top {*}$sources
+# Defines of the design file, NAME=VALUE each, such as the iteration count
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages

@@ -16,7 +16,7 @@ SYNTH_SDC = constraints/flow.sdc
 
 $(SYNTH_DIR)/buyo_cfr.v: $(FLOW_STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) buyo_cfr $(SYNTH_SDC) "$(SYNTH_VT)" $(RTL_FILES) \
+	RTL_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(SYNTH_DIR) buyo_cfr $(SYNTH_SDC) "$(SYNTH_VT)" $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-6]" $(SYNTH_DIR)/synth.log | cut -c1-300
 
@@ -24,7 +24,7 @@ $(SYNTH_DIR)/buyo_cfr.v: $(FLOW_STAMPS)/synth.sha
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   FLOW_BUILD=$(abspath $(BUILD_DIR)) WORK_HOME=$(abspath $(FLOW_DIR)) OPENROAD_EXE=$(PNR_EXE) \
-  NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS)
+  NUM_CORES=$(FLOW_THREADS) $(if $(filter-out buyo_cfr,$(BLOCK)),FLOW_BLOCK=$(BLOCK)) $(FLOW_ARGS)
 
 # The layout tool on a script of its own, for reports on a saved stage
 PNR_SCRIPT = $(PNR_EXE) -threads $(SIDE_THREADS) -exit
@@ -32,7 +32,7 @@ PNR_SCRIPT = $(PNR_EXE) -threads $(SIDE_THREADS) -exit
 # What decides a stage's result beyond the flow's own files: the synthesis
 # script, and the command lines themselves
 SYNTH_TOOL_FILES = tools/synth.tcl
-SYNTH_SETTINGS = gatesyn $(SYNTH_VT)
+SYNTH_SETTINGS = gatesyn $(SYNTH_VT)$(if $(RTL_DEFINES), $(RTL_DEFINES))
 FLOW_SETTINGS = $(ORFS_MAKE)
 
 # Repair settings of the stages after placement (tools/repair.tcl), which the
