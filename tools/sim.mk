@@ -20,15 +20,29 @@ SIM_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 
 BENCH_TOP := buyo_cfr_tb
 BENCH_FILES := tb/buyo_cfr_tb.sv
-BENCH_RUNS := workload peak_rate reset_mid sparse_close slots_full saturation commit_seq \
-              close_169 dense_close backpressure bringup random
 PERIOD_NS := 0.709
+
+# Bench runs from the design file, one word for each plusargs entry
+# (NAME|+ARG|+ARG) named after its +test= value. The cases are in the bench's
+# first data folder.
+BENCH_ENTRIES := $(shell $(PYTHON) -c 'import json, sys; \
+  entries = (json.load(open(sys.argv[1])).get("bench") or {}).get("plusargs") or []; \
+  names = [next(w[6:] for w in e.split() if w.startswith("+test=")) for e in entries]; \
+  len(set(names)) == len(names) or sys.exit("bench runs share a test name"); \
+  print(" ".join("|".join([n] + e.split()) for n, e in zip(names, entries)))' $(DESIGN_JSON))
+BENCH_RUNS := $(foreach entry,$(BENCH_ENTRIES),$(firstword $(subst |, ,$(entry))))
+BENCH_CASES := $(firstword $(shell $(PYTHON) -c 'import json, sys; \
+  print(" ".join((json.load(open(sys.argv[1])).get("bench") or {}).get("data") or []))' $(DESIGN_JSON)))
+bench_plusargs = $(filter-out $(1),$(subst |, ,$(filter $(1)|%,$(BENCH_ENTRIES))))
+
+# Iteration count of the build, for the cases and the loop demo
+BENCH_ITERATIONS := $(or $(patsubst CFR_ITERATIONS=%,%,$(filter CFR_ITERATIONS=%,$(RTL_DEFINES))),1)
 
 VERILATOR_DIR := $(SIM_BUILD)/verilator
 POPPY_DIR := $(SIM_BUILD)/poppy
 XPROP_DIR := $(SIM_BUILD)/xprop
 
-.PHONY: bench bench-iterations2 bench-four-state bench-loop-demo xprop xprop-demo sim-force
+.PHONY: bench bench-cases bench-iterations2 bench-four-state bench-loop-demo xprop xprop-demo sim-force
 sim-force:
 
 # One run into $(1).log, with its verdict and wall time in $(1).time. The
@@ -42,6 +56,7 @@ endef
 # Summary of the runs $(2) in $(1), by default the bench's runs, failing
 # unless every one passed
 define bench_summary
+	@test -n "$(or $(2),$(BENCH_RUNS))" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
 	@cat $(addprefix $(1)/,$(addsuffix .time,$(or $(2),$(BENCH_RUNS)))) \
 	  | awk '{ total += $$(NF - 1) } $$2 != "BENCH" || $$3 != "PASS" { failed++ } \
 	         END { printf "%d runs, %d failed, %.1f s\n", NR, failed, total / 1000; exit failed > 0 }'
@@ -62,20 +77,25 @@ $(VERILATOR_DIR)/bench: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 	$(call verilator_bench,$(VERILATOR_DIR))
 
 $(VERILATOR_DIR)/%.run: $(VERILATOR_DIR)/bench sim-force
-	$(call bench_run,$(VERILATOR_DIR)/$*,$(VERILATOR_DIR)/bench +test=$* +period_ns=$(PERIOD_NS))
+	$(call bench_run,$(VERILATOR_DIR)/$*,$(VERILATOR_DIR)/bench $(call bench_plusargs,$*) +period_ns=$(PERIOD_NS))
 
 bench: $(addprefix $(VERILATOR_DIR)/,$(addsuffix .run,$(BENCH_RUNS)))
 	$(call bench_summary,$(VERILATOR_DIR))
 
-# The workload with the loop bound lowered below its measured loop of about
-# 216 cycles. The target passes only when the first mismatch is the live loop
-# check's.
+# The bench's cases written again by the model, into the design file's folder
+bench-cases:
+	@test -n "$(BENCH_CASES)" || { echo "$(DESIGN_JSON) names no case folder"; exit 1; }
+	$(PYTHON) model/gen_cases.py --iterations $(BENCH_ITERATIONS) --out $(BENCH_CASES) $(BENCH_RUNS)
+
+# The workload with the loop bound lowered below its measured loop, about
+# 216 cycles at one iteration and 442 at two. The target passes only when the
+# first mismatch is the live loop check's.
 LOOP_DEMO_DIR := $(SIM_BUILD)/loop_demo
-LOOP_DEMO_LIMIT := 200
+LOOP_DEMO_LIMIT := $(if $(filter 1,$(BENCH_ITERATIONS)),200,420)
 
 bench-loop-demo: $(VERILATOR_DIR)/bench
 	@mkdir -p $(LOOP_DEMO_DIR)
-	$(VERILATOR_DIR)/bench +test=workload +period_ns=$(PERIOD_NS) +loop_limit=$(LOOP_DEMO_LIMIT) \
+	$(VERILATOR_DIR)/bench $(call bench_plusargs,workload) +period_ns=$(PERIOD_NS) +loop_limit=$(LOOP_DEMO_LIMIT) \
 	  > $(LOOP_DEMO_DIR)/workload.log 2>&1 || true
 	@verdict=$$(grep -v '^- ' $(LOOP_DEMO_DIR)/workload.log | tail -n 1); \
 	first=$$(grep -m 1 '^MISMATCH' $(LOOP_DEMO_DIR)/workload.log); \
@@ -115,14 +135,15 @@ bench-iterations2: $(addprefix $(ITERATIONS2_DIR)/,$(addsuffix .run,$(ITERATIONS
 $(POPPY_DIR)/%.run: $(RTL_FILES) $(BENCH_FILES) sim-force
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	@mkdir -p $(POPPY_DIR)
-	$(call bench_run,$(POPPY_DIR)/$*,poppy sim -nospecify $(addprefix -I,$(RTL_INCLUDES)) $(SIM_MODELS) $(RTL_FILES) \
-	  $(BENCH_FILES) --top $(BENCH_TOP) --cache $(POPPY_DIR)/cache +test=$* +period_ns=$(PERIOD_NS))
+	$(call bench_run,$(POPPY_DIR)/$*,poppy sim -nospecify $(addprefix -I,$(RTL_INCLUDES)) $(addprefix -D,$(RTL_DEFINES)) \
+	  $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --cache $(POPPY_DIR)/cache \
+	  $(call bench_plusargs,$*) +period_ns=$(PERIOD_NS))
 
 bench-four-state: $(addprefix $(POPPY_DIR)/,$(addsuffix .run,$(BENCH_RUNS)))
 	$(call bench_summary,$(POPPY_DIR))
 
 # Four-state reset check. Poppy exits 1 on the check's errors.
-xprop_run = poppy sim -nospecify $(addprefix -I,$(RTL_INCLUDES)) $(SIM_MODELS) $(1) tb/xprop_tb.sv \
+xprop_run = poppy sim -nospecify $(addprefix -I,$(RTL_INCLUDES)) $(addprefix -D,$(RTL_DEFINES)) $(SIM_MODELS) $(1) tb/xprop_tb.sv \
   --top xprop_tb > $(2) 2>&1
 
 xprop:

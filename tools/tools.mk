@@ -4,9 +4,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE = /usr/local/bin/laypnr
 
-# Thread counts are fixed so that runs repeat: 8 for placement and routing,
-# 4 for side runs.
-FLOW_THREADS = 8
+# Thread counts are fixed so that runs repeat: 8 for placement and routing
+# of release 1.0 and 7 for the derivative, so that the two run side by side
+# on 15 cores, and 4 for side runs.
+FLOW_THREADS = $(if $(filter-out buyo_cfr,$(BLOCK)),7,8)
 SIDE_THREADS = 4
 
 # Synthesis at SS with LVT alone; the layout's repairs take SLVT where a path
