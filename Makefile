@@ -4,8 +4,27 @@
 .DEFAULT_GOAL := help
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG = signoff/buyo_cfr.toml
-SIGNOFF_OUT = build/signoff
+
+# The block: release 1.0's buyo_cfr (one iteration), or the two-iteration
+# derivative buyo_cfr_i2, the same RTL built with CFR_ITERATIONS = 2 from a
+# design file of its own, in a build folder of its own. `make i2-TARGET`
+# makes TARGET for the derivative.
+BLOCK ?= buyo_cfr
+ifeq ($(BLOCK),buyo_cfr)
+DESIGN_JSON = design.json
+BUILD_DIR = build
+else
+DESIGN_JSON = designs/$(BLOCK).json
+BUILD_DIR = build/$(BLOCK)
+endif
+CONFIG = signoff/$(BLOCK).toml
+SIGNOFF_OUT = $(BUILD_DIR)/signoff
+# NAME=VALUE for each of the design file's defines
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_JSON))
+export BLOCK
+
+i2-%:
+	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2 $*
 
 include flow/flow.mk
 include model/model.mk

@@ -30,7 +30,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # Floorplan: the frozen outline, tracks without the reserved M7
 # tracks, scan swap, macros and the register-file fence, power grid.
+# A derivative block (FLOW_BLOCK) takes its outline and settings from a file
+# of its own.
+ifeq ($(FLOW_BLOCK),)
 include $(FLOW_SCRIPTS)/outline.mk
+else
+include $(FLOW_SCRIPTS)/$(FLOW_BLOCK).mk
+endif
 override export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
