@@ -39,7 +39,9 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(op
 
 # Inputs of each stage; a stage's stamp also covers the stamp before it.
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_TOOL_FILES)
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/buyo_cfr.v constraints/flow.sdc flow/config.mk flow/outline.mk scripts/outline.py \
+# The outline and settings of the block: release 1.0's, or a derivative's own
+BLOCK_FLOW_FILE = $(if $(filter-out buyo_cfr,$(BLOCK)),flow/$(BLOCK).mk,flow/outline.mk)
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/buyo_cfr.v constraints/flow.sdc flow/config.mk $(BLOCK_FLOW_FILE) scripts/outline.py \
   flow/tracks.tcl flow/fastroute.tcl flow/pre_floorplan.tcl flow/floorplan.tcl flow/scan.tcl flow/plan.tcl \
   flow/macros.tcl flow/pdn.tcl flow/post_pdn.tcl flow/reserve.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/stitch.tcl flow/pins.tcl flow/region.tcl \
@@ -319,24 +321,27 @@ check-flow: $(FLOW_RESULTS)/6_final.gds
 check-cases:
 	$(PYTHON) scripts/check_cases.py
 
+# Pictures go to runs/, a derivative's with its name in front
+PICTURE_TAG = $(if $(filter-out buyo_cfr,$(BLOCK)),$(BLOCK)_)
+
 # Picture of the placed design
 .PHONY: place-picture
 place-picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=runs/placed.png \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=runs/$(PICTURE_TAG)placed.png \
 	  openroad -no_init -threads $(SIDE_THREADS) -exit scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
 # Picture of the placed design with the datapath's modules coloured. Only the
 # GUI draws highlights, so it runs with -gui, offscreen, and -exit ends it.
 .PHONY: module-picture
 module-picture: $(PLACED_DEF)
-	rm -f runs/placed_modules.png
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=$(abspath runs/placed_modules.png) \
+	rm -f runs/$(PICTURE_TAG)placed_modules.png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PNG=$(abspath runs/$(PICTURE_TAG)placed_modules.png) \
 	  openroad -no_init -gui -threads $(SIDE_THREADS) -exit scripts/module_picture.tcl \
 	  > $(FLOW_DIR)/module_picture.log 2>&1
-	test -s runs/placed_modules.png
+	test -s runs/$(PICTURE_TAG)placed_modules.png
 
 # Picture of the routed design
 .PHONY: route-picture
 route-picture: $(FLOW_RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_PNG=runs/routed.png \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_PNG=runs/$(PICTURE_TAG)routed.png \
 	  openroad -no_init -threads $(SIDE_THREADS) -exit scripts/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1
