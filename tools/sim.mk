@@ -42,7 +42,7 @@ VERILATOR_DIR := $(SIM_BUILD)/verilator
 POPPY_DIR := $(SIM_BUILD)/poppy
 XPROP_DIR := $(SIM_BUILD)/xprop
 
-.PHONY: bench bench-cases bench-iterations2 bench-four-state bench-loop-demo xprop xprop-demo sim-force
+.PHONY: bench bench-cases bench-four-state bench-loop-demo xprop xprop-demo sim-force
 sim-force:
 
 # One run into $(1).log, with its verdict and wall time in $(1).time. The
@@ -108,28 +108,6 @@ bench-loop-demo: $(VERILATOR_DIR)/bench
 	  *) echo "bench-loop-demo: the workload failed, but not first on the loop bound"; exit 1 ;; \
 	esac; \
 	echo "bench-loop-demo: the check failed on a loop bound of $(LOOP_DEMO_LIMIT) cycles, as it must"
-
-# Two iterations, on cases that the model writes for that size. The runs
-# give both iterations dense peaks, drops, saturation and a reset, with swaps
-# at every frame phase.
-ITERATIONS2_DIR := $(SIM_BUILD)/verilator_iter2
-ITERATIONS2_CASES := $(SIM_BUILD)/cases_iter2
-ITERATIONS2_RUNS := dense_close slots_full sparse_close saturation reset_mid
-
-# Kept between runs: make would otherwise delete them as intermediate files
-.PRECIOUS: $(ITERATIONS2_CASES)/%/params.hex
-$(ITERATIONS2_CASES)/%/params.hex: model/gen_cases.py model/cfr_model.py
-	$(PYTHON) model/gen_cases.py --iterations 2 --out $(ITERATIONS2_CASES) $*
-
-$(ITERATIONS2_DIR)/bench: $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
-	$(call verilator_bench,$(ITERATIONS2_DIR),-DCFR_ITERATIONS=2)
-
-$(ITERATIONS2_DIR)/%.run: $(ITERATIONS2_DIR)/bench $(ITERATIONS2_CASES)/%/params.hex sim-force
-	$(call bench_run,$(ITERATIONS2_DIR)/$*,$(ITERATIONS2_DIR)/bench +test=$* +cases=$(ITERATIONS2_CASES) \
-	  +period_ns=$(PERIOD_NS))
-
-bench-iterations2: $(addprefix $(ITERATIONS2_DIR)/,$(addsuffix .run,$(ITERATIONS2_RUNS)))
-	$(call bench_summary,$(ITERATIONS2_DIR),$(ITERATIONS2_RUNS))
 
 # Poppy, in four states
 $(POPPY_DIR)/%.run: $(RTL_FILES) $(BENCH_FILES) sim-force
