@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the statement of work before design work began,
 by reads on ordinary operation, on limits, errors and mode changes, and on the
-budgets. A second read later worked further cases through the plan. Every
+budgets. A second read later worked further cases through the plan. A third
+took the built design, and a fourth the plan of the two-iteration derivative. Every
 finding of these two came with a failing case, and the specification was
 corrected as stated. No requirement was eased. The last column names the bench run, check
 or flow run that covers the finding; bench runs are the ``+test=`` names of the
@@ -116,4 +117,69 @@ T7     low       A surviving mutant on output queue entry    The queue is shown 
 T8     medium    Sign-off's DRC had read 62 of the die's     Twelve further draws of the deck's windows  run record on the DRC windows
                  308 windows.                                on the final layout, each in its own run;
                                                              262 windows read, none with a marker.
+=====  ========  ==========================================  ==========================================  ================================
+
+Review of the two-iteration derivative
+--------------------------------------
+
+The plan of the derivative ``buyo_cfr_i2`` was read against the statement of
+work before its first synthesis (D1 to D3). The specification's physical plan
+for it (Floorplan, Two-iteration derivative, and Sizes and margins) was then
+given, with the statement of work alone, to a reader who had no part in it,
+before the flow's scripts changed (D4 to D10). The fixes of D6 and D9 came
+from the first placements, which showed the faults that the reader had
+predicted.
+
+=====  ========  ==========================================  ==========================================  ================================
+No.    Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ================================
+D1     high      The plan's 96,571 cells predate the RTL     The count is measured first, with release   derivative run record on the
+                 timing fixes. Scaled from release 1.0,      1.0's settings, before any layout: 97,108,  first synthesis; ``check-cells``
+                 two iterations give 105,300 to 107,900,     so no setting changed. The project's count  on the derivative's netlist
+                 2 to 4% under the 110,000 that a sign-off   flags more than 110,000, and the sign-off
+                 run fits, and the locked ceiling would not  run's patience is 5 from the measured size.
+                 flag more.
+D2     medium    Release 1.0's CI takes 10 to 13 minutes;    Both flows run in CI through detailed       CI's time at the first landing,
+                 the derivative has about 1.5 times the      routing, side by side with 8 and 7 threads  in the derivative's run record
+                 cells, so both need about 25 to 34 minutes  of the 15 cores.
+                 of the same cores.
+D3     low       The outline was to be fixed only at the     The outline is derived from the first       ``flow/buyo_cfr_i2.mk``; the
+                 first placement that passes the floorplan   synthesis and written into the              floorplan check on every
+                 check, so the first layouts had no die      specification before the first layout:      placement of the derivative
+                 bound, and the expected 256 x 160 um came   241.92 x 151.47 um, 36,643.6 um2.
+                 from the stale cell count.
+D4     medium    The read timing was derived for three       The read paths are measured on the          derivative run record on the
+                 ports on a 65.6 um fence. The derivative's  derivative's placed and routed design, as   first full pass (read-port
+                 fence is 84.78 um tall and each word        for release 1.0, and every read port must   paths); sign-off's setup
+                 feeds six trees, three leaving each side;   close in one cycle with no exception.
+                 scaled from run 31, a far operand register
+                 would read 633 ps against 624.
+D5     medium    The boundary's budget took 0.82 ps per um   The specification names the route (over     boundary path's slack in the
+                 from short read wires into a 570 ps wire    the fences, buffers only at the ends or in  derivative's run records, at
+                 longer than the die, left out buffers       the blocked rows), uses the 560 ps of       placement and in sign-off
+                 that must stand outside three fences, and   Sizes and margins, and states that the
+                 said one cycle followed from phase A        path is timed in one cycle by rule, not
+                 alone.                                      by its phases.
+D6     medium    The rows under the register file's fence    The rows are a soft placement blockage for  derivative run record on the
+                 form a pocket 64.9 x 8.1 um walled on       two-sided builds. In run 37 the frame unit  floorplan (runs 37 to 39)
+                 three sides, the midpoint of the            (428 cells) and combiner 1 (351) lay in
+                 boundary's two ends, so combiner 1 would    it, missing by 392 and 345 ps at
+                 settle there across its lanes.              placement; in run 39 neither did.
+D7     medium    The fence's density was to follow the       The specification gives the bound (about    specification, Two-iteration
+                 congestion map, with no bound: the frozen   8,400 um2, 33% full) and keeps 50%, since   derivative; congestion figures
+                 outline lets it grow only to about 33%      the global router's map showed no crowding  in the derivative's floorplan
+                 full before the unfenced logic runs out.    over the fence.                             record
+D8     medium    If the M5-to-M8 via stacks landed on        The M5 straps' offset is counted from the   ``check-routed`` (reserved M7
+                 reserved M7 tracks, the larger die could    die's west edge at a whole number of        tracks empty, special wires
+                 put every landing on one.                   reserved-track periods, centred between     counted) on the derivative
+                                                             two reserved tracks, whatever the outline.
+D9     low       The plan placed neither the adapter nor     The specification draws where the placer    placed picture by module of the
+                 the allocators, and an allocator lies       puts each unit. Each allocator gets 20 um   derivative; derivative run
+                 beyond its lanes from its read ports.       above its lanes against the register file,  record on the floorplan
+                                                             after its read taps missed by up to 155 ps
+                                                             (runs 39 to 44).
+D10    low       Wrong or loose figures: "the same rows",    Corrected in the specification: the         specification, Sizes and
+                 combiner 1 drawn inside a fence, mixed      fence's own height, the drawing, die        margins
+                 coordinates, 31.7 against 31.8 um, 3,510    coordinates throughout, the derived edges,
+                 against 3,511 um2, a count called an area.  the SRAM area at 351.1 um2.
 =====  ========  ==========================================  ==========================================  ================================

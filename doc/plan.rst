@@ -488,6 +488,90 @@ and M6 straps, and M8 and M9 straps with the power pins on M9. The static drop
 is at most 3% a rail (21 mV at 0.7 V), with each SRAM taken at 3 mW above its
 Liberty power.
 
+Two-iteration derivative
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative ``buyo_cfr_i2`` is the same RTL built with
+``CFR_ITERATIONS = 2``: ten SRAMs, six read ports and six lanes, with
+iteration 1's combiner feeding iteration 2 in every frame. Samples run west to
+east through detector 1, iteration 1's lanes, combiner 1, iteration 2's
+input register, detector 2, iteration 2's lanes and combiner 2 to the east
+pins. Its outline is its own (`Sizes and margins`_). The pins keep their
+edges, and the reserved M7 tracks and the power grid follow the same rules.
+
+::
+
+                         north: pulse SRAMs flush with the edge
+           +----------+------------------------------------------+----------+
+           | packets, | 8 pulse SRAMs in mirrored pairs,         | builder, |
+           | config   | pulse store in the channels              | adapter  |
+    west   +----------+-----+-----------------------+-----+------+----------+  east
+    pins   | detector |alloc| register file (fence, |alloc|  detector 2   |  pins
+    in,    | 1        |  1  | 6 read ports, read-   |  2  |               |  out
+    pkt    |          +-----+ tap logic)            +-----+               |
+           |          | it.1|                       | it.2| combiner 2,   |
+           | combiner | lanes                       |lanes| out regs      |
+           | 1        |(fence)                      |(fence, it. 2      |
+           |[delay 1] |     | [blocked rows]        |input reg)[delay 2]|
+           +----------+-----+-----------------------+-----+---------------+
+                         south: clk, rst_n, scan
+
+.. figure:: ../runs/buyo_cfr_i2_placed_modules.png
+
+   The derivative's placed design (run 45) with the lanes, detectors,
+   combiners, delay lines, read ports and pulse SRAMs coloured.
+
+The rules for one iteration place it, with four additions that apply only
+where lanes lie on both sides of the register file:
+
+- The eight pulse SRAMs sit in four mirrored pairs along the north edge.
+  Delay line 1 sits in the south-west corner with its pins facing east, and
+  delay line 2 in the south-east corner with its pins facing west.
+- The register file's fence is centred, holds all six read ports and is 50%
+  full. By the rule it runs from 30 rows above the south core edge to 12 um
+  below the pulse SRAMs, which is 84.78 um here against 65.6 um for one
+  iteration.
+- Iteration 1's lanes lie in an exclusive fence against its west side and
+  iteration 2's against its east side, from the south core edge up, 58% full,
+  so that neither combiner can settle in a strip under a lane fence.
+- The lane fences stop 20 um below the top of the register file's fence. Each
+  allocator forms its three read taps in about twelve levels of logic into the
+  port selects, and behind its lanes it missed by up to 155 ps at placement
+  (derivative run record on the floorplan). In the room above its lanes it
+  lies against the register file, as in release 1.0.
+- Top-level logic whose loads lie mostly in one fence joins that fence before
+  placement. The read-tap logic (among 301 cells) then lies in the register file's
+  fence beside the port selects, not on the fences' edges.
+- Iteration 2's input register (its sample and valid bits) joins iteration
+  2's lane fence, so that it lies beside detector 2 and delay line 2.
+- The rows under the register file's fence, walled by the three fences, are
+  a soft placement blockage: the global placer leaves them empty, and the
+  clock tree and repair may still put buffers there.
+
+The detectors, combiners and delay-line logic are not fenced. The placer puts
+detector 1 and combiner 1 west of iteration 1's lanes, and detector 2 and
+combiner 2 east of iteration 2's, with combiner 2 by the output pins.
+
+The iteration boundary runs from combiner 1's result register
+(``g_iter[0].u_iteration.u_combiner``) to iteration 2's input register
+(``g_iter[1].u_iteration.sample_i``, ``sample_q`` and ``sample_valid``), 33
+bits with no logic between them. Both registers load in phase A, at least two
+cycles apart, but the constraints time every path in one cycle, and this one
+has no exception either. About 560 ps remain for the wire at SS (Sizes and
+margins). It runs from west of iteration 1's lanes over the lane and
+register-file fences, about 140 um, and its repair buffers can stand only
+outside the fences, at either end or in the blocked rows. Its slack at
+placement and in sign-off is in the derivative's run records.
+
+The six read ports double the register file's mux fabric (each of 24 bits
+selects one of 128 words for each port), and it all lies in the fence, where
+it competes for M5 to M7 with the wires that cross the fence, a third of M7
+being reserved. The fence was kept at 50% full because the global router's
+congestion map of the first passes showed no crowding over it (derivative
+run record on the floorplan). The outline bounds it from the other side: the
+cells outside the fences need about 17,100 um2 at the placement density of
+0.62, so the fence could grow to about 8,400 um2, 33% full.
+
 Sizes and margins
 -----------------
 
@@ -507,6 +591,38 @@ Die, with a 2.16 um margin         211.41 x 132.30 um (1.598:1)
 Lane reach from the fence          3 x 563 um2 / 0.62 / 65.6 um = 41.5 um,
                                    with half of every lane's cells within it
 =================================  ==================================
+
+The derivative's outline was derived by the same method from its first
+synthesis (release 1.0's RTL at two iterations, commit 3b5574f) and then
+frozen, before its first layout:
+
+=================================  ==================================
+Figure                             Value for ``buyo_cfr_i2``
+=================================  ==================================
+Synthesized cells                  97,108
+Cell area with scan flip-flops     16,768 um2
+SRAM area                          10 x 351.1 = 3,511 um2
+Core area at 58%                   (16,768 + 3,511) / 0.58 = 34,964 um2
+Core                               237.60 x 147.15 um
+Die, with a 2.16 um margin         241.92 x 151.47 um (1.597:1),
+                                   36,643.6 um2
+Register-file fence at 50%         2 x 2,749 um2 = 5,498 um2 over
+                                   84.78 um, so 64.9 um wide, 15.7% of
+                                   the core
+Lane fences at 58%                 3 x 571 um2 / 0.58 / 72.63 um = 40.7 um
+                                   deep on each side
+Lane reach from the fence          3 x 571 um2 / 0.62 / 84.78 um = 32.6 um
+=================================  ==================================
+
+In die coordinates, the register-file fence runs from 10.26 um (30 rows above
+the south core edge) to 95.04 um (12 um below the pulse SRAMs, whose lower
+edge is at 107.28 um), and the lane fences from the south core edge at 2.16 um
+to 74.79 um. The pulse SRAMs take the middle 108.9 um of the north edge, and
+the delay lines (8.36 x 42 um) the south corners, clear of the lane fences
+(47.9 to 88.5 um and 153.4 to 194.1 um). The floorplan check takes the reach
+along the register file's side, as for one iteration, so the lanes' fences,
+40.7 um deep, reach past it, and a lane passes while its median cell lies
+within 32.6 um.
 
 The period is 709 ps. Setup loses 21 ps of uncertainty and 5% of every cell
 and wire delay to on-chip variation, and a flip-flop's clock-to-output and
