@@ -68,6 +68,7 @@ foreach inst [concat $pulse $delay] {
 
 # Register-file fence: the register file and its read ports, between the two
 # iterations' lanes and under the builder, planned at half utilization.
+set two_sided [llength [dict get [plan_lane_insts [llength $delay]] west]]
 set members [plan_region_insts]
 set needed [expr {[plan_area $members] / $::plan_region_utilization}]
 set row_height 0.27
@@ -100,13 +101,28 @@ if {$region_area > $core_area / 3} {
 # and as deep as the lane utilization needs. Left to the placer, one of three
 # lanes settled beside the combiner, two lanes away from its read port. The
 # fence reaches the south edge so that the combiner cannot settle in the strip
-# under it, away from the outputs.
+# under it, away from the outputs. A later iteration's input register joins
+# its lanes' fence: left free, iteration 2's settled beside combiner 1, and
+# the 140 um wire to its detector fell inside the detector's first stage
+# (run 39).
 set lane_y0 $core_y0
+set lane_y1 $region_y1
+set boundary [plan_boundary_insts [llength $delay]]
+
+# With lanes on both sides, each allocator would lie beyond its lanes from
+# the register file, and its read taps (12 levels of logic into the port
+# selects) missed by up to 155 ps over the 32 um (runs 39 to 43). There the
+# lane fences stop short of the register file's top, so that each allocator
+# and its read-tap logic sit against the register file above their lanes.
+if {$two_sided} {
+  set lane_y1 [expr {$core_y0 + [snap_down [expr {$region_y1 - $::plan_allocator_room - $core_y0}] $row_height]}]
+}
+
 dict for {side lanes} [plan_lane_insts [llength $delay]] {
   if {![llength $lanes]} {
     continue
   }
-  set depth [expr {[plan_area $lanes] / $::plan_lane_utilization / ($region_y1 - $lane_y0)}]
+  set depth [expr {[plan_area $lanes] / $::plan_lane_utilization / ($lane_y1 - $lane_y0)}]
   if {$side eq "west"} {
     set lane_x1 $region_x0
     set lane_x0 [expr {$core_x0 + [snap_down [expr {$region_x0 - $depth - $core_x0}] $site_width]}]
@@ -116,13 +132,39 @@ dict for {side lanes} [plan_lane_insts [llength $delay]] {
   }
   set lane_region [odb::dbRegion_create $block lane_fence_$side]
   $lane_region setRegionType EXCLUSIVE
-  odb::dbBox_create $lane_region [plan_dbu $lane_x0] [plan_dbu $lane_y0] [plan_dbu $lane_x1] [plan_dbu $region_y1]
+  odb::dbBox_create $lane_region [plan_dbu $lane_x0] [plan_dbu $lane_y0] [plan_dbu $lane_x1] [plan_dbu $lane_y1]
   set lane_group [odb::dbGroup_create $lane_region lane_fence_$side]
-  foreach inst $lanes {
+  foreach inst [concat $lanes [dict get $boundary $side]] {
     $lane_group addInst $inst
   }
-  set lane_area [expr {($lane_x1 - $lane_x0) * ($region_y1 - $lane_y0)}]
-  utl::info FLW 911 [format "Fence lane_fence_%s: %d cells, %.1f x %.1f um at (%.1f %.1f), %.1f%% full." \
-    $side [llength $lanes] [expr {$lane_x1 - $lane_x0}] [expr {$region_y1 - $lane_y0}] $lane_x0 $lane_y0 \
-    [expr {100 * [plan_area $lanes] / $lane_area}]]
+  set lane_area [expr {($lane_x1 - $lane_x0) * ($lane_y1 - $lane_y0)}]
+  set inputs [llength [dict get $boundary $side]]
+  utl::info FLW 911 [format "Fence lane_fence_%s: %d cells, %d of them input registers, %.1f x %.1f um at (%.1f %.1f), %.1f%% full." \
+    $side [expr {[llength $lanes] + $inputs}] $inputs [expr {$lane_x1 - $lane_x0}] [expr {$lane_y1 - $lane_y0}] \
+    $lane_x0 $lane_y0 [expr {100 * [plan_area $lanes] / $lane_area}]]
+}
+
+# With lane fences on both sides, the logic that forms iteration 1's read
+# taps (top-level cells between its allocator and the port selects) settled
+# on the register-file fence's edges, 85 um apart, since it may enter neither
+# fence (runs 40 and 41). There top-level logic that drives a fence joins it.
+if {$two_sided} {
+  source [file join [file dirname [info script]] region.tcl]
+  join_region_logic [plan_fence_groups]
+  utl::info FLW 913 [format "Fence %s now %.1f%% full." $::plan_region_name \
+    [expr {100 * [plan_area [$group getInsts]] / $region_area}]]
+}
+
+# With lane fences on both sides, the rows under the register file's fence
+# form a pocket walled on three sides. Cells drawn into it were pulled apart
+# across the fences (run 37), and a window left at the centre split iteration
+# 1's allocator (run 38), so the whole pocket is blocked. The blockage is
+# soft: the global placer keeps out of it, while the taps in its rows and the
+# buffers that the clock tree and repair place there stay legal.
+if {$two_sided} {
+  set blockage [odb::dbBlockage_create $block [plan_dbu $region_x0] [plan_dbu $core_y0] \
+    [plan_dbu $region_x1] [plan_dbu $region_y0]]
+  $blockage setSoft
+  utl::info FLW 912 [format "Rows under %s blocked for the global placer, %.1f x %.1f um." \
+    $::plan_region_name [expr {$region_x1 - $region_x0}] [expr {$region_y0 - $core_y0}]]
 }

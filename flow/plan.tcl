@@ -8,7 +8,9 @@ set ::plan_region_name rf_fence
 set ::plan_region_utilization 0.50
 set ::plan_lane_pattern {^g_iter\\?\[(\d+)\\?\]\.u_iteration\.g_lane\\?\[\d+\\?\]\.}
 set ::plan_lane_utilization 0.58
+set ::plan_boundary_pattern {^g_iter\\?\[(\d+)\\?\]\.u_iteration\.sample_}
 set ::plan_macro_halo 2.0
+set ::plan_allocator_room 20.0
 
 proc plan_um {dbu} {
   return [ord::dbu_to_microns $dbu]
@@ -121,6 +123,20 @@ proc plan_lane_insts {iterations} {
   set found {west {} east {}}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp $::plan_lane_pattern [$inst getName] -> iteration]} {
+      set side [expr {$iteration < $iterations / 2 ? "west" : "east"}]
+      dict lappend found $side $inst
+    }
+  }
+  return $found
+}
+
+# Input registers of every iteration after the first, by the side of its
+# lanes: each ends the wire from the previous iteration's combiner, so it
+# joins its own lanes' fence, beside its detector.
+proc plan_boundary_insts {iterations} {
+  set found {west {} east {}}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::plan_boundary_pattern [$inst getName] -> iteration] && $iteration > 0} {
       set side [expr {$iteration < $iterations / 2 ? "west" : "east"}]
       dict lappend found $side $inst
     }

@@ -84,3 +84,44 @@ proc join_region_at_legalization {group_names} {
     uplevel 1 [list ::region_legalize {*}$args]
   }
 }
+
+# Logic at the top level whose loads lie mostly in one fence joins that
+# fence, over as many passes as a cone of it needs. Used where lane fences
+# stand on both sides of the register file, since a read tap's logic could
+# otherwise only settle on the fences' edges, far from its read port.
+proc join_region_logic {group_names} {
+  set block [ord::get_db_block]
+  set groups [lmap group_name $group_names { $block findGroup $group_name }]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [string first . [$inst getName]] < 0} {
+      lappend candidates $inst
+    }
+  }
+  set joined {}
+  while {1} {
+    set left {}
+    foreach inst $candidates {
+      lassign [region_loads $inst] counts total
+      set target ""
+      foreach group $groups {
+        if {[dict exists $counts $group] && 2 * [dict get $counts $group] > $total} {
+          set target $group
+        }
+      }
+      if {$target ne ""} {
+        $target addInst $inst
+        dict incr joined [$target getName]
+      } else {
+        lappend left $inst
+      }
+    }
+    if {[llength $left] == [llength $candidates]} {
+      break
+    }
+    set candidates $left
+  }
+  dict for {name count} $joined {
+    utl::info FLW 931 "Fence $name: $count cells of top-level logic that drives it joined its group."
+  }
+}
