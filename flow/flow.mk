@@ -314,7 +314,7 @@ check-cells: $(SYNTH_DIR)/buyo_cfr.v
 # signoff/pending
 check-flow: $(FLOW_RESULTS)/6_final.gds
 	$(PYTHON) scripts/check_flow.py --logs $(FLOW_DIR)/logs/asap7/buyo_cfr/base --reports $(FLOW_REPORTS) \
-	  --pending signoff/pending
+	  --pending signoff/pending --key $(BLOCK)-flow
 
 # Each check must fail on its bad case, and on an input it can't read.
 .PHONY: check-cases
@@ -339,6 +339,16 @@ module-picture: $(PLACED_DEF)
 	  openroad -no_init -gui -threads $(SIDE_THREADS) -exit scripts/module_picture.tcl \
 	  > $(FLOW_DIR)/module_picture.log 2>&1
 	test -s runs/$(PICTURE_TAG)placed_modules.png
+
+# Congestion map of the design after the tree, from a global route of its DEF
+.PHONY: congestion-picture
+congestion-picture: $(FLOW_RESULTS)/4_cts.def
+	rm -f runs/$(PICTURE_TAG)congestion.png
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FLOW_RESULTS)/4_cts.def \
+	  LAYOUT_PNG=$(abspath runs/$(PICTURE_TAG)congestion.png) \
+	  openroad -no_init -gui -threads $(SIDE_THREADS) -exit scripts/congestion_picture.tcl \
+	  > $(FLOW_DIR)/congestion_picture.log 2>&1
+	test -s runs/$(PICTURE_TAG)congestion.png
 
 # Picture of the routed design
 .PHONY: route-picture

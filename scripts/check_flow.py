@@ -3,7 +3,8 @@
 slack, placement, supply and routing.
 
 An item that can't be mended yet is listed in signoff/pending under the key
-buyo_cfr-flow:ITEM with its reason in three words or more, where ITEM is
+BLOCK-flow:ITEM (buyo_cfr-flow:ITEM for release 1.0, --key for another block)
+with its reason in three words or more, where ITEM is
 drc, setup, hold, placement, supply or unrouted. Sign-off leaves rows under
 this key to the project. A listed item prints OPEN and no longer fails the
 check. A listed item that passes, or a row for another item, fails it, so
@@ -227,21 +228,20 @@ def unrouted(reports):
 
 # Open items
 
-def pending_rows(path):
+def pending_rows(path, key=PENDING_KEY):
     rows, wrong = {}, []
     if not path.is_file():
         return rows, wrong
     for line in path.read_text().splitlines():
         words = line.split(None, 1)
-        if not words or words[0].startswith("#") or not words[0].startswith(PENDING_KEY + ":"):
+        if not words or words[0].startswith("#") or not words[0].startswith(key + ":"):
             continue
-        key = words[0]
-        item = key[len(PENDING_KEY) + 1:]
+        item = words[0][len(key) + 1:]
         reason = words[1].strip() if len(words) > 1 else ""
         if item not in ITEMS:
-            wrong.append(f"{key} names no item of this check")
+            wrong.append(f"{words[0]} names no item of this check")
         elif len(reason.split()) < 3:
-            wrong.append(f"{key} needs its reason in three words or more")
+            wrong.append(f"{words[0]} needs its reason in three words or more")
         else:
             rows[item] = reason
     return rows, wrong
@@ -252,6 +252,7 @@ def main():
     parser.add_argument("--logs", type=Path, default=LOGS, help=f"the flow's logs (default {LOGS})")
     parser.add_argument("--reports", type=Path, default=REPORTS, help=f"the flow's reports (default {REPORTS})")
     parser.add_argument("--pending", type=Path, default=PENDING, help=f"open items (default {PENDING})")
+    parser.add_argument("--key", default=PENDING_KEY, help=f"the rows' key before the item (default {PENDING_KEY})")
     args = parser.parse_args()
 
     checks = {
@@ -262,7 +263,7 @@ def main():
         "supply": lambda: supply(args.reports),
         "unrouted": lambda: unrouted(args.reports),
     }
-    rows, wrong = pending_rows(args.pending)
+    rows, wrong = pending_rows(args.pending, args.key)
     failed, opened = 0, 0
     for item, check in checks.items():
         try:
@@ -271,7 +272,7 @@ def main():
             passed, detail = False, str(error)
         if item in rows and passed:
             status = "FAIL"
-            detail += f"; remove the pending row {PENDING_KEY}:{item}"
+            detail += f"; remove the pending row {args.key}:{item}"
         elif item in rows:
             status = "OPEN"
             detail += f" [open: {rows[item]}]"
