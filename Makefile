@@ -31,40 +31,69 @@ include model/model.mk
 include tools/sim.mk
 include flow/scan.mk
 
-.PHONY: help test function early signoff
+.PHONY: help test test-release test-derivative release-test derivative-test function early signoff
 
 help:
-	@echo "make test        what CI runs: model tests, bench, function sign-off, flow, checks, early sign-off"
-	@echo "make bench-iterations2   the testbench at two iterations on the model's cases for that size"
+	@echo "make test        what CI runs: both blocks side by side (release-test and derivative-test)"
+	@echo "make i2-TARGET   TARGET for the two-iteration derivative buyo_cfr_i2, in build/buyo_cfr_i2"
 	@echo "make function    sign-off of lock, design, bench, coverage and mutants"
 	@echo "make synth | floorplan | place | cts | grt | route | final | views   flow stages"
 	@echo "make checks      floorplan, lane, scan, routed-track, clock, SLVT and cell-count checks"
 	@echo "make check-floorplan-demo   the floorplan check on a placement with a lane moved away"
-	@echo "make module-picture   placed picture with the datapath modules coloured"
+	@echo "make module-picture | congestion-picture   placed picture by module | congestion map after the tree"
 	@echo "make equivalence the flow's last netlist proved equal to the RTL"
 	@echo "make scan-sim    scan shift of the final netlist | scan-sim-demo: the same on a cut chain"
 	@echo "make place-picture | route-picture"
+	@echo "make place-report   placed setup paths by module, read ports and iteration boundary"
 	@echo "make early       sign-off's early checks on the placed design"
 	@echo "make exceptions  timing exceptions of the constraints | exceptions-demo: the same on a multicycle path"
 	@echo "make rf-read-paths   register-file read paths at SS with the last sign-off's parasitics"
 	@echo "make bench-loop-demo   the testbench's loop check on a bound below the measured loop"
 	@echo "make check-abstract-demo   the abstract check on a Liberty model with a pin turned round"
-	@echo "make signoff     the whole sign-off from a clean checkout (outside CI)"
+	@echo "make signoff     the whole sign-off from a clean checkout (outside CI); i2-signoff for the derivative"
+
+# Sign-off's own runs take the block's thread share.
+SIGNOFF_JOBS = -j $(FLOW_THREADS)
 
 # Sign-off of the function. A miss listed in signoff/pending leaves the
 # verdict open, which passes here; anything else fails.
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-test: model-test check-cases bench bench-iterations2 bench-loop-demo xprop xprop-demo function checks \
+# CI: both blocks side by side, each on its own thread share with its steps
+# in order, and each block's output kept together
+test:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse test-release test-derivative
+
+test-release:
+	$(MAKE) --no-print-directory -j 1 BLOCK=buyo_cfr release-test
+
+test-derivative:
+	$(MAKE) --no-print-directory -j 1 BLOCK=buyo_cfr_i2 derivative-test
+
+release-test: model-test check-cases bench bench-loop-demo xprop xprop-demo function checks \
   check-floorplan-demo exceptions exceptions-demo early equivalence check-abstract-demo
 
-signoff: checks equivalence views check-abstract-demo check-handoff-demo scan-sim scan-sim-demo exceptions
-	$(SIGNOFF) run $(CONFIG) --record --out $(SIGNOFF_OUT)/full
+# The derivative through detailed routing and its checks; its hand-off views
+# and equivalence check come with its closure.
+derivative-test: bench bench-loop-demo xprop function checks exceptions early
+
+# The whole sign-off. Release 1.0 also writes and checks its hand-off views;
+# the derivative's run takes four cores, which its size needs in memory.
+ifeq ($(BLOCK),buyo_cfr)
+SIGNOFF_CHECKS = checks equivalence views check-abstract-demo check-handoff-demo scan-sim scan-sim-demo exceptions
+SIGNOFF_RUN_JOBS =
+else
+SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop
+SIGNOFF_RUN_JOBS = -j 4
+endif
+
+signoff: $(SIGNOFF_CHECKS)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory rf-read-paths
 
 # Timing exceptions of the sign-off constraints: only the reset bound

@@ -50,6 +50,34 @@ foreach {label path} [list "read data (word and select registers onward)" $read 
   puts $out [format "%-46s slack %6.1f ps  %s -> %s" $label [sta::time_sta_ui [$path slack]] \
     [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
 }
+# Each port through its tree into its lane's operand register, and each
+# iteration boundary into the next iteration's input register
+proc registers_matching {pattern} {
+  set found {}
+  foreach cell [all_registers -cells] {
+    if {[string match $pattern [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+for {set port 0} {[llength [set port_selects [registers_matching "u_rf.g_port\\\[$port\\\].select*"]]]} {incr port} {
+  set lane "g_iter\\\[[expr {$port / 3}]\\\].u_iteration.g_lane\\\[[expr {$port % 3}]\\\].u_lane.word*"
+  set path [worst -from [concat $words $port_selects] -to [registers_matching $lane]]
+  puts $out [format "%-46s slack %6.1f ps  %s -> %s" "read port $port" [sta::time_sta_ui [$path slack]] \
+    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+}
+for {set next 1} {[llength [set inputs [registers_matching "g_iter\\\[$next\\\].u_iteration.sample_*"]]]} {incr next} {
+  set results [registers_matching "g_iter\\\[[expr {$next - 1}]\\\].u_iteration.u_combiner.y_*"]
+  set path [worst -from $results -to $inputs]
+  puts $out [format "%-46s slack %6.1f ps  %s -> %s" "iteration boundary $next to [expr {$next + 1}]" \
+    [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  set detector [registers_matching "g_iter\\\[$next\\\].u_iteration.u_detector.*"]
+  set path [worst -from $inputs -to $detector]
+  puts $out [format "%-46s slack %6.1f ps  %s -> %s" "iteration [expr {$next + 1}]'s input into its detector" \
+    [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+}
 close $out
 
 report_checks -path_delay max -from [concat $words $selects] -format full_clock_expanded \

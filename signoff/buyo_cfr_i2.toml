@@ -1,7 +1,7 @@
 # Buyo-CFR two-iteration derivative, one flat level: what follows the implementation.
 include = "signoff/buyo_cfr_i2.limits.toml"
 design = "designs/buyo_cfr_i2.json"
-patience = 3
+patience = 5
 
 [files]
 synth = "build/buyo_cfr_i2/synth/buyo_cfr.v"
