@@ -106,11 +106,13 @@ T4     medium    Nothing measured where the lanes lie        The floorplan check
 T5     low       The floorplan drawing showed two            The specification draws the one iteration   specification, Floorplan, with
                  iterations; one was built.                  that was built, with the placed picture,    the placed picture by module
                                                              and states the rule for two and three.
-T6     medium    The RTL had only been simulated at one      ``CFR_ITERATIONS`` selects the count at     ``bench-iterations2`` in CI
-                 iteration; six read ports, the path into    build time, and CI runs five cases at two
-                 a second detector and a second delay line   iterations on the model's cases for that
-                 were untested.                              size. The loop miss at three is derived
-                                                             in the specification (Timing constants).
+T6     medium    The RTL had only been simulated at one      ``CFR_ITERATIONS`` selects the count at     the derivative's bench and
+                 iteration; six read ports, the path into    build time. The derivative builds two,      function sign-off in CI; its
+                 a second detector and a second delay line   with a bench of twelve runs on the model's  first full pass (run 47)
+                 were untested.                              cases for that size, and is laid out and
+                                                             signed off. The loop miss at three is
+                                                             derived in the specification (Timing
+                                                             constants).
 T7     low       A surviving mutant on output queue entry    The queue is shown never to hold more       interface specification, Packet
                  12 was said to matter only when the queue   than 30 of its 32 entries, so the stray     input; hand mutants and a stress
                  fills.                                      write cannot be seen. No run is added.      run (run record on entry 12)
@@ -179,7 +181,10 @@ D9     low       The plan placed neither the adapter nor     The specification d
                                                              after its read taps missed by up to 155 ps
                                                              (runs 39 to 44).
 D10    low       Wrong or loose figures: "the same rows",    Corrected in the specification: the         specification, Sizes and
-                 combiner 1 drawn inside a fence, mixed      fence's own height, the drawing, die        margins
-                 coordinates, 31.7 against 31.8 um, 3,510    coordinates throughout, the derived edges,
-                 against 3,511 um2, a count called an area.  the SRAM area at 351.1 um2.
+                 combiner 1 drawn inside a fence, mixed      fence's own height, the drawing, die        margins; sign-off's ir on run
+                 coordinates, 31.7 against 31.8 um, 3,510    coordinates throughout, the derived edges,  47 (1.35%)
+                 against 3,511 um2, a count called an area,  the SRAM area at 351.1 um2. The drop is
+                 and no drop figure for the larger die.      judged at TT (0.7 V), where 3% is 21 mV,
+                                                             with 3 mW an SRAM on top of its Liberty
+                                                             power (R13).
 =====  ========  ==========================================  ==========================================  ================================

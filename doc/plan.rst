@@ -501,28 +501,30 @@ edges, and the reserved M7 tracks and the power grid follow the same rules.
 
 ::
 
-                         north: pulse SRAMs flush with the edge
-           +----------+------------------------------------------+----------+
-           | packets, | 8 pulse SRAMs in mirrored pairs,         | builder, |
-           | config   | pulse store in the channels              | adapter  |
-    west   +----------+-----+-----------------------+-----+------+----------+  east
-    pins   | detector |alloc| register file (fence, |alloc|  detector 2   |  pins
-    in,    | 1        |  1  | 6 read ports, read-   |  2  |               |  out
-    pkt    |          +-----+ tap logic)            +-----+               |
-           |          | it.1|                       | it.2| combiner 2,   |
-           | combiner | lanes                       |lanes| out regs      |
-           | 1        |(fence)                      |(fence, it. 2      |
-           |[delay 1] |     | [blocked rows]        |input reg)[delay 2]|
-           +----------+-----+-----------------------+-----+---------------+
-                         south: clk, rst_n, scan
+                        north: pulse SRAMs flush with the edge
+           +----------+-------------------------------------+------------+
+           | packets, | 8 pulse SRAMs in mirrored pairs,    | builder    |
+           | config,  | pulse store in the channels         |            |
+           | adapter  |                                     |            |
+    west   +----------+-------+---------------------+-------+------------+  east
+    pins   | detector | alloc | register file       | alloc | detector 2 |  pins
+    in,    | 1        | 1     | (fence, 6 read      | 2     |            |  out
+    pkt    |          +-------+ ports, read-tap     +-------+            |
+           | combiner | it. 1 | logic)              | it. 2 | combiner 2,|
+           | 1        | lanes |                     | lanes,| out regs   |
+           |          | fence |                     | input |            |
+           |[delay 1] |       | [blocked rows]      | reg   | [delay 2]  |
+           +----------+-------+---------------------+-------+------------+
+                        south: clk, rst_n, scan
 
 .. figure:: ../runs/buyo_cfr_i2_placed_modules.png
 
-   The derivative's placed design (run 45) with the lanes, detectors,
+   The derivative's placed design (run 47) with the lanes, detectors,
    combiners, delay lines, read ports and pulse SRAMs coloured.
 
-The rules for one iteration place it, with four additions that apply only
-where lanes lie on both sides of the register file:
+The rules for one iteration place it (the first three items below), with
+four additions that apply only where lanes lie on both sides of the register
+file (the last four):
 
 - The eight pulse SRAMs sit in four mirrored pairs along the north edge.
   Delay line 1 sits in the south-west corner with its pins facing east, and
@@ -540,8 +542,8 @@ where lanes lie on both sides of the register file:
   (derivative run record on the floorplan). In the room above its lanes it
   lies against the register file, as in release 1.0.
 - Top-level logic whose loads lie mostly in one fence joins that fence before
-  placement. The read-tap logic (among 301 cells) then lies in the register file's
-  fence beside the port selects, not on the fences' edges.
+  placement. The read-tap logic (among 301 cells) then lies in the register
+  file's fence beside the port selects, not on the fences' edges.
 - Iteration 2's input register (its sample and valid bits) joins iteration
   2's lane fence, so that it lies beside detector 2 and delay line 2.
 - The rows under the register file's fence, walled by the three fences, are
@@ -550,7 +552,8 @@ where lanes lie on both sides of the register file:
 
 The detectors, combiners and delay-line logic are not fenced. The placer puts
 detector 1 and combiner 1 west of iteration 1's lanes, and detector 2 and
-combiner 2 east of iteration 2's, with combiner 2 by the output pins.
+combiner 2 east of iteration 2's, with combiner 2 toward the output pins
+and the adapter north-west, under the packet interface.
 
 The iteration boundary runs from combiner 1's result register
 (``g_iter[0].u_iteration.u_combiner``) to iteration 2's input register
@@ -566,11 +569,14 @@ placement and in sign-off is in the derivative's run records.
 The six read ports double the register file's mux fabric (each of 24 bits
 selects one of 128 words for each port), and it all lies in the fence, where
 it competes for M5 to M7 with the wires that cross the fence, a third of M7
-being reserved. The fence was kept at 50% full because the global router's
-congestion map of the first passes showed no crowding over it (derivative
-run record on the floorplan). The outline bounds it from the other side: the
-cells outside the fences need about 17,100 um2 at the placement density of
-0.62, so the fence could grow to about 8,400 um2, 33% full.
+being reserved. The global router's congestion map shows the fence warmer
+than the logic around it, mostly on M3 and M4 where the trees' gates are
+wired, while M5 to M7 over it stay below 90% but for 4% of its gcells and no
+gcell overflows (derivative run record on the floorplan). The fence therefore
+keeps 50% and its rectangle; a lower density would widen it and lengthen
+every read. The outline bounds it from the other side: the cells outside the
+fences need about 17,100 um2 at the placement density of 0.62, so the fence
+could grow to about 8,400 um2, 33% full.
 
 Sizes and margins
 -----------------

@@ -129,3 +129,7 @@ Not covered
   the fifth mismatch ends the run before the figures are checked.
 - The bench does not check the loop against 640 cycles or the latency against
   150 periods per iteration.
+
+The five runs above were later replaced by the two-iteration derivative's own
+bench of twelve runs on committed cases (``make i2-bench``; derivative run
+records).

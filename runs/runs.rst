@@ -75,3 +75,36 @@ Run 36 is release 1.0, commit 1473ea0, built by ``make signoff`` in a fresh
 clone with an empty build folder and then judged by ``signoff run --release``
 on the same build; its final DEF equals run 33's byte for byte, and its
 slack and hold are sign-off's.
+
+Two-iteration derivative
+------------------------
+
+The derivative ``buyo_cfr_i2`` (release 1.0's RTL with ``CFR_ITERATIONS =
+2``, outline 241.92 x 151.47 um) runs in ``build/buyo_cfr_i2`` on 7 threads.
+Placed slack is the worst path at SS with ideal clocks but for those from
+``scan_en``, whose tree the clock-tree stage rebuilds. Slack after the tree
+and at global route is the flow's own, which the ``scan_en`` paths lead in
+every run (they are timed at the functional period only in the flow's
+constraints). Area is the design area after global route.
+
+====  ===================================  ========  ========  ========  ========  ========  ====  =========  ==============================
+Run   What changed                         Placed    Tree      Global    Final     Overflow  DRC   Area um2   Record
+                                                               route
+====  ===================================  ========  ========  ========  ========  ========  ====  =========  ==============================
+37    release 1.0's rules                  -392.0    -143.8    -43.3               13              22,190     derivative_floorplan.rst
+38    rows under the fence blocked, window -357.6                                                            derivative_floorplan.rst
+39    whole pocket blocked                 -96.9                                                             derivative_floorplan.rst
+40    input register in its lane fence     -155.3                                                            derivative_floorplan.rst
+41    lane fences inclusive                -147.4                                                            derivative_floorplan.rst
+42    top-level logic joins its fence      -172.7                                                            derivative_floorplan.rst
+43    allocators in the RF fence           -280.0                                                            derivative_floorplan.rst
+44    lane fences 20 um short of RF's top  -110.3    -116.3    -39.9               9               22,367     derivative_floorplan.rst
+45    run 44, deeper scan_en tree          -110.3    -165.8    -84.8                                         derivative_floorplan.rst
+46    run 44, stronger scan_en gate tree   -110.3    -182.2                                                  derivative_floorplan.rst
+47    run 44 to the end, signed off        -110.3    -116.3    -39.9     +5.4      9         0     22,367     derivative_first_pass.rst
+====  ===================================  ========  ========  ========  ========  ========  ====  =========  ==============================
+
+Run 47's final slack is sign-off's at SS (functional mode); its hold at FF
+is +7.0 ps, and sign-off gave SIGNOFF PASS. Run 45 was stopped in detailed
+routing and run 46 after the tree. Run 47 repeats run 44 exactly up to global
+route.

@@ -6,8 +6,8 @@ cancellation pulse, scaled by their excess, subtracted around them. The pulse
 is a weighted sum of up to eight per-carrier pulses, and the weights adapt per
 interval so that each carrier takes the distortion its EVM target allows. The
 block is hardened flat in ASAP7 at 1.41 GHz: one cancellation iteration
-(`ITERATIONS = 1`, set by the first synthesis count; a build can choose
-another with the define `CFR_ITERATIONS`), nine 256x32 SRAMs, a
+(`ITERATIONS = 1`, set by the first synthesis count; the derivative
+`buyo_cfr_i2` below builds two with the define `CFR_ITERATIONS`), nine 256x32 SRAMs, a
 6-read 1-write register file of which this size uses three read ports, and an
 adaptive pulse builder.
 
@@ -85,6 +85,39 @@ happened, worst 216 cycles, bound 640`; over the twelve runs the worst change
 took 460 cycles (`close_169`). `make bench-loop-demo` shows the check failing
 at a bound of 200 cycles.
 
+## Two-iteration derivative
+
+`buyo_cfr_i2` is the planned design: the same RTL built with
+`CFR_ITERATIONS = 2` (design file `designs/buyo_cfr_i2.json`, sign-off
+configuration `signoff/buyo_cfr_i2.toml`), with ten SRAMs, all six read ports
+and six lanes. `make i2-TARGET` builds any target for it in
+`build/buyo_cfr_i2`. **It is not signed off for release.** Its first full
+pass (run 47) ended in SIGNOFF PASS, but its outline is not yet a goal of
+its locked limits, and its hand-off views and their equivalence check are
+still to come.
+
+<img src="runs/buyo_cfr_i2_placed_modules.png" alt="Derivative, placed by module" width="420">
+
+| Figure | Run 47 |
+|---|---|
+| Cells | 97,108 synthesized ([runs/derivative_synthesis.rst](runs/derivative_synthesis.rst)), 116,774 placed |
+| Outline | 241.92 x 151.47 um die, 36,643.6 um2; core 237.60 x 147.15 um at 58% |
+| Setup at SS | +5.4 ps (func), +6.56 ns (shift) |
+| Hold | +7.0 ps at FF (an SRAM write-data pin, estimate), +18.7 ps at SS |
+| Read ports at SS, routed | +47.1 to +86.7 ps; read address +72.0 ps (`make i2-rf-read-paths`) |
+| Combiner 1 into iteration 2, then into detector 2 | +388.8 ps, +27.6 ps |
+| Clock | skew 30.0 ps, port skew 16.6 ps, slew 28.4 ps |
+| Power, drop | 83.7 mW at TT (SRAMs 37.1, estimate); 1.35% |
+| Global route, DRC, LVS | 9 tracks of overflow; 0 in 80 of 400 windows, router 0; pass |
+| Bench | 491.52 Msps, 79.5 periods an iteration, loop 442 (618 worst), coverage 100%, mutants 29/30 and 18/20 |
+| Project's checks | floorplan and six lanes, scan (16 chains of 1,363 to 1,364, shift simulated), clock, SLVT 9.9%, cell count, exceptions, reset check: pass; flow setup on `scan_en` open (below) |
+
+The floorplan adds four rules where lanes stand on both sides of the register
+file ([runs/derivative_floorplan.rst](runs/derivative_floorplan.rst), runs 37
+to 47, with the congestion map), and the design review's fourth group
+covers the plan. The first pass, its paths and what it leaves open are in
+[runs/derivative_first_pass.rst](runs/derivative_first_pass.rst).
+
 ## Open and estimated
 
 - The SRAMs have a typical-only Liberty view, derated by 10% either way, so
@@ -100,17 +133,22 @@ at a bound of 200 cycles.
   specification, Packet input; [runs/queue_fill.rst](runs/queue_fill.rst)),
   and an extra clock edge to an idle SRAM (`ce | rst` inverted). The queue
   bound is argued and simulated, not proved formally.
-- `ITERATIONS` is 1, set by the first synthesis count (two iterations came to
-  96,571 synthesized and 102,661 placed cells against the planned 80,000;
-  [runs/first_synthesis.rst](runs/first_synthesis.rst)). CI also runs the
-  testbench at two iterations in five runs
-  ([runs/iterations_two.rst](runs/iterations_two.rst)); that size has never
-  been synthesized or timed. Three iterations would miss the 640-cycle loop
-  (691 cycles with the present frame constants), because the first sample
-  that every iteration cancels with the new pulse must pass all three
-  iterations after the swap. Meeting it would take a swap 51 cycles earlier,
-  for which the pulse builder would have to write two taps a cycle
-  (specification, Timing constants).
+- Release 1.0 is built at one iteration, set by the first synthesis count
+  ([runs/first_synthesis.rst](runs/first_synthesis.rst)); the derivative
+  above builds two. Three iterations would miss the 640-cycle loop (691
+  cycles with the present frame constants), because the first sample that
+  every iteration cancels with the new pulse must pass all three iterations
+  after the swap. Meeting it would take a swap 51 cycles earlier, for which
+  the pulse builder would have to write two taps a cycle (specification,
+  Timing constants).
+- The derivative (run 47): placed timing before the tree reaches -110.3 ps
+  inside multiplier stages of the builder and the detectors, above the 5% of
+  the period aimed at, and the tree's repair meets it; the flow's own
+  constraints, which time `scan_en` at the functional period, miss by
+  12.27 ps into the frame gate (listed in `signoff/pending` for the flow
+  check; sign-off holds `scan_en` at 0 in func); its loop's worst run leaves
+  22 cycles under the bound; its DRC windows beyond the first draw are in
+  [runs/drc_windows.rst](runs/drc_windows.rst).
 - The hold margin at FF is thin (+4.3 ps, an SRAM write-data path).
 - The testbench's live loop check has two branches that no committed case
   reaches: a weight change cut off by a reset before it takes effect, and a
@@ -137,20 +175,25 @@ CI runs `.ci/run`, which calls the test command:
     make test
 
 That first checks that the tools below are installed
-(`tools/check_installed.sh`), then runs the reference model's tests, the
-project's checks on their bad cases, the testbench at one iteration and, on
-the model's cases for that size, at two, the loop check's demo, the
-four-state reset check, sign-off of lock, design, bench, coverage and
-mutants, synthesis and the layout flow at full size through detailed routing
-and GDS, the project's floorplan, lane, scan, routed-track, clock, SLVT and
-cell-count checks and the floorplan check's demo on a moved lane, the
-exception check and its demo, sign-off's early checks on the placed design,
-the equivalence check of the hand-off netlist against the RTL, and the
-abstract check on the LEF, the netlist and both timing models with its demo.
+(`tools/check_installed.sh`), then runs release 1.0's steps and the
+derivative's side by side, on 8 and 7 threads. Release 1.0's are the
+reference model's tests, the project's checks on their bad cases, the
+testbench, the loop check's demo, the four-state reset check and its demo,
+sign-off of lock, design, bench, coverage and mutants, synthesis and the
+layout flow at full size through detailed routing and GDS, the project's
+floorplan, lane, scan, routed-track, clock, SLVT, cell-count and flow checks
+and the floorplan check's demo on a moved lane, the exception check and its
+demo, sign-off's early checks on the placed design, the equivalence check of
+the hand-off netlist against the RTL, and the abstract check with its demo.
+The derivative's are its testbench of twelve runs on its own cases, its loop
+demo, the reset check, its function sign-off, its flow through detailed
+routing and GDS with the same project checks, the exception check and
+sign-off's early checks.
 `make signoff` builds the whole flow to GDS, every hand-off view with the
 constraints for each mode and corner, and the scan-shift simulation, runs
 the full sign-off, and then reports the register-file read paths with
-sign-off's parasitics; it runs outside CI. `make help` lists the stages
+sign-off's parasitics; it runs outside CI. `make i2-signoff` does the same
+for the derivative, without views, on four cores. `make help` lists the stages
 (`synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`, `checks`,
 `equivalence`) and the demos.
 
@@ -177,6 +220,8 @@ The project needs these installed tools:
 | `tb/` | top-level self-checking testbench, four-state reset check, SRAM model |
 | `model/` | bit-exact reference model, its tests, and the generator of `tests/cases/` |
 | `tests/cases/` | the bench's cases (generated), and bad inputs of the project's checks in `checks/` |
+| `tests/cases_i2/` | the derivative's cases at two iterations (generated) |
+| `designs/` | the derivative's design file |
 | `constraints/` | SDC for the functional and shift modes and for the flow |
 | `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts and settings |
 | `scripts/` | the project's own checks, outline and pictures |
