@@ -41,6 +41,11 @@ Bench                              491.52 Msps, latency 159 periods (79.5 an
                                    iteration), loop 442 (618 worst), spread 0
 =================================  ===============================================
 
+Sign-off's rtl check proves the routed netlist against the RTL with
+``scan_en`` at 0, but for 297 of 66,081 compare points, which rest on 20,000
+random cycles (lane slices of the products); the equivalence check of the
+hand-off netlist comes with the views.
+
 Sign-off's worst setup path at SS is inside the frame unit (the threshold
 square, ``u_frame.square_base[5]`` to ``square_part[1][18]``, +5.4 ps), the
 same multiplier stage that led the placed report.
@@ -145,7 +150,8 @@ Open after the first pass
   typical-only view.
 - The loop's worst run (``close_169``, 618 cycles) leaves 22 cycles under the
   bound of 640.
-- The DRC deck read 80 of the die's 400 windows; further draws are in
-  ``runs/drc_windows.rst``.
+- The DRC deck read 80 of the die's 400 windows. Five further draws brought
+  it to 278 windows without a violation; 122 were never read, 35 of them over
+  the pulse SRAMs (``runs/drc_windows.rst``).
 - Hand-off views, the equivalence check of the hand-off netlist and the
   outline as a locked goal come with the derivative's closure.

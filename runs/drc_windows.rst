@@ -56,3 +56,29 @@ Not covered: 46 windows, 15% of the die, were in no draw on the final layout,
 so the deck has not read them. 33 of them lie in the four northern rows,
 over the pulse SRAMs, whose own layout is a black box; the rest are scattered,
 five of them along the west edge (column 0).
+
+Two-iteration derivative
+------------------------
+
+The derivative's die (241.92 x 151.47 um) has 400 windows in a grid of 25 x
+16, and the deck reads 80 a run. Its sign-off (run 47) drew 80, and five
+further draws ran on the same routed layout, two or three at a time with
+three threads each, beside other work::
+
+    signoff run signoff/buyo_cfr_i2.toml --only drc --seed N -j 3 --out build/buyo_cfr_i2/signoff/drc_seedN
+
+=========  ==========  =======================  ==========  =============  ========
+Draw       Windows     New to the earlier ones  Violations  Stock markers  Time
+=========  ==========  =======================  ==========  =============  ========
+sign-off   80          80                       0           42,563         2,897 s
+seed 1     80          58                       0           43,004         1,442 s
+seed 2     80          48                       0           42,792         1,365 s
+seed 3     80          33                       0           43,966         1,324 s
+seed 4     80          36                       0           42,617         1,285 s
+seed 5     80          23                       0           44,865         1,305 s
+=========  ==========  =======================  ==========  =============  ========
+
+``scripts/drc_windows.py --die 241.92 151.47`` counts 278 of the 400 windows
+read without a violation and 122 never read: 35 over the pulse SRAMs, 12 over
+the delay lines and 75 over logic. The sign-off draw's time is when the check
+ended within the whole run; the seeds' are of runs of their own.

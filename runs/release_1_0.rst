@@ -117,3 +117,15 @@ Not checked
 - The rtl check rests on random cycles for 1,854 of 51,913 compare points;
   the equivalence check proves the hand-off netlist.
 - Leakage and power were computed at TT only.
+
+Checked again after the derivative
+----------------------------------
+
+The derivative's scripts share the floorplan, placement and tool files with
+release 1.0. Run 48 built release 1.0 again at commit 5e12ba5, in a fresh
+clone beside the locked limits with an empty build folder: ``make signoff``
+gave SIGNOFF PASS (28 passed), its final DEF equals run 36's byte for byte,
+and the figures it recorded left ``runs/signoff.csv`` unchanged. ``signoff
+run signoff/buyo_cfr.toml --release`` on the same build gave SIGNOFF PASS, 29
+passed, with lock and record (21 of 21 figures within 2% of the record)
+among them.

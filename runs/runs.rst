@@ -49,6 +49,7 @@ Run   What changed                         Stage    WNS (ps)  TNS (ps)  Hold WNS
 34    lanes and combiner fenced            grt      +3.3      0                   34        --    16,726     lane_fences.rst
 35    run 33 from a clean checkout         final    +9.8      0         +4.3      26        0     16,775     signoff.rst
 36    release 1.0, clean checkout          final    +9.8      0         +4.3      26        0     16,775     release_1_0.rst
+48    release 1.0 after the derivative     final    +9.8      0         +4.3      26        0     16,775     release_1_0.rst
 ====  ===================================  =======  ========  ========  ========  ========  ====  =========  ==============================
 
 Runs 1 and 2 had earlier RTL than runs 3 to 6, which share one copy of it.
@@ -75,6 +76,10 @@ Run 36 is release 1.0, commit 1473ea0, built by ``make signoff`` in a fresh
 clone with an empty build folder and then judged by ``signoff run --release``
 on the same build; its final DEF equals run 33's byte for byte, and its
 slack and hold are sign-off's.
+Run 48 is release 1.0 at commit 5e12ba5, once the derivative's scripts had
+landed, built by ``make signoff`` in a fresh clone with an empty build folder:
+SIGNOFF PASS, its final DEF equal to run 36's byte for byte, and the figures
+it recorded equal to the committed ``runs/signoff.csv``.
 
 Two-iteration derivative
 ------------------------

@@ -16,9 +16,12 @@ adaptive pulse builder.
 **Release 1.0 is signed off.** It is commit 1473ea0. A fresh clone of that commit
 with an empty build folder ran `make signoff` to SIGNOFF PASS (run 36), and
 `signoff run signoff/buyo_cfr.toml --release` on the same build also ended in
-SIGNOFF PASS with nothing open. Commits after 1473ea0 change records and
-documents only, and CI (`.ci/run`) passed on a clean clone of 6a53c0c, the
-first of them, with an empty HOME in 13 minutes. The release record is [runs/release_1_0.rst](runs/release_1_0.rst).
+SIGNOFF PASS with nothing open, and CI (`.ci/run`) passed on a clean clone
+of 6a53c0c with an empty HOME in 13 minutes. Later commits add the
+two-iteration derivative below, sharing release 1.0's scripts. A fresh clone
+of 5e12ba5 rebuilt release 1.0 with the same final DEF byte for byte and
+passed `make signoff` and `--release` again (run 48). The release record is
+[runs/release_1_0.rst](runs/release_1_0.rst).
 `make views` builds the hand-off views (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, and constraints by mode and corner) into `build/flow/views/`;
 [doc/integration.rst](doc/integration.rst) says how a top uses them.
@@ -108,7 +111,7 @@ still to come.
 | Combiner 1 into iteration 2, then into detector 2 | +388.8 ps, +27.6 ps |
 | Clock | skew 30.0 ps, port skew 16.6 ps, slew 28.4 ps |
 | Power, drop | 83.7 mW at TT (SRAMs 37.1, estimate); 1.35% |
-| Global route, DRC, LVS | 9 tracks of overflow; 0 in 80 of 400 windows, router 0; pass |
+| Global route, DRC, LVS | 9 tracks of overflow; 0 in 278 of 400 windows over six draws, router 0; pass |
 | Bench | 491.52 Msps, 79.5 periods an iteration, loop 442 (618 worst), coverage 100%, mutants 29/30 and 18/20 |
 | Project's checks | floorplan and six lanes, scan (16 chains of 1,363 to 1,364, shift simulated), clock, SLVT 9.9%, cell count, exceptions, reset check: pass; flow setup on `scan_en` open (below) |
 
@@ -147,8 +150,9 @@ covers the plan. The first pass, its paths and what it leaves open are in
   constraints, which time `scan_en` at the functional period, miss by
   12.27 ps into the frame gate (listed in `signoff/pending` for the flow
   check; sign-off holds `scan_en` at 0 in func); its loop's worst run leaves
-  22 cycles under the bound; its DRC windows beyond the first draw are in
-  [runs/drc_windows.rst](runs/drc_windows.rst).
+  22 cycles under the bound; six DRC draws left 122 of its 400 windows
+  unread, 35 of them over the pulse SRAMs
+  ([runs/drc_windows.rst](runs/drc_windows.rst)).
 - The hold margin at FF is thin (+4.3 ps, an SRAM write-data path).
 - The testbench's live loop check has two branches that no committed case
   reaches: a weight change cut off by a reset before it takes effect, and a
