@@ -142,8 +142,8 @@ D1     high      The plan's 96,571 cells predate the RTL     The count is measur
                  run fits, and the locked ceiling would not  run's patience is 5 from the measured size.
                  flag more.
 D2     medium    Release 1.0's CI takes 10 to 13 minutes;    Both flows run in CI through detailed       CI's time at the first landing,
-                 the derivative has about 1.5 times the      routing, side by side with 8 and 7 threads  in the derivative's run record
-                 cells, so both need about 25 to 34 minutes  of the 15 cores.
+                 the derivative has about 1.5 times the      routing, side by side with 8 and 7 threads  17 min 17 s at 5e562f6, in the
+                 cells, so both need about 25 to 34 minutes  of the 15 cores.                            derivative's first-pass record
                  of the same cores.
 D3     low       The outline was to be fixed only at the     The outline is derived from the first       ``flow/buyo_cfr_i2.mk``; the
                  first placement that passes the floorplan   synthesis and written into the              floorplan check on every

@@ -138,6 +138,15 @@ detailed routing cleared them with no violation, in 17 seconds on 7 threads.
 The map of usage and the reasons for keeping the register file's fence as it
 is stand in the derivative's floorplan record.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of 5e562f6 with an empty HOME and an empty build
+folder passed in 17 minutes 17 seconds, with release 1.0's steps and the
+derivative's side by side on 8 and 7 threads (``make test``). The plan had
+expected 25 to 34 minutes; the layout tool's detailed routing, 17 seconds for
+the derivative, is far shorter than the estimate assumed.
+
 Open after the first pass
 -------------------------
 

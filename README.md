@@ -115,6 +115,9 @@ still to come.
 | Bench | 491.52 Msps, 79.5 periods an iteration, loop 442 (618 worst), coverage 100%, mutants 29/30 and 18/20 |
 | Project's checks | floorplan and six lanes, scan (16 chains of 1,363 to 1,364, shift simulated), clock, SLVT 9.9%, cell count, exceptions, reset check: pass; flow setup on `scan_en` open (below) |
 
+CI runs both blocks side by side and passed on a fresh clone of 5e562f6,
+with an empty HOME, in 17 minutes 17 seconds.
+
 The floorplan adds four rules where lanes stand on both sides of the register
 file ([runs/derivative_floorplan.rst](runs/derivative_floorplan.rst), runs 37
 to 47, with the congestion map), and the design review's fourth group
