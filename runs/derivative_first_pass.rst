@@ -109,7 +109,8 @@ The project's checks
   pass.
 - Scan: 21,811 scan flip-flops in 16 chains of 1,363 to 1,364, every one
   shifting its pattern through in the scan-shift simulation
-  (``make i2-scan-sim``).
+  (``make i2-scan-sim``), which fails on a copy with chain 5 cut
+  (``make i2-scan-sim-demo``).
 - Clock: port registers within 7.9 ps of the mean arrival at every corner
   (at most 30), clock-pin slew at most 40.0 ps, the ten SRAM clocks within
   8.0 ps of the registers' mean.
