@@ -105,7 +105,7 @@ still to come.
 |---|---|
 | Cells | 97,108 synthesized ([runs/derivative_synthesis.rst](runs/derivative_synthesis.rst)), 116,774 placed |
 | Outline | 241.92 x 151.47 um die, 36,643.6 um2; core 237.60 x 147.15 um at 58% |
-| Setup at SS | +5.4 ps (func), +6.56 ns (shift) |
+| Setup at SS | +5.4 ps (func); +6.56 ns in shift, with the reset's recovery at +100.4 ps |
 | Hold | +7.0 ps at FF (an SRAM write-data pin, estimate), +18.7 ps at SS |
 | Read ports at SS, routed | +47.1 to +86.7 ps; read address +72.0 ps (`make i2-rf-read-paths`) |
 | Combiner 1 into iteration 2, then into detector 2 | +388.8 ps, +27.6 ps |
