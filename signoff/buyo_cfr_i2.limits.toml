@@ -99,3 +99,9 @@ max = 150
 figure = "latency_spread_periods"
 value = "bench_max_latency_periods - bench_min_latency_periods"
 max = 0
+
+# Outline fixed from the first synthesis at two iterations: 241.92 x 151.47 um
+# die (1.597:1, long side east-west), from 58% starting utilization of the core.
+[[goal]]
+figure = "die_area_um2"
+max = 36644
