@@ -30,9 +30,16 @@ BENCH_ENTRIES := $(shell $(PYTHON) -c 'import json, sys; \
   names = [next(w[6:] for w in e.split() if w.startswith("+test=")) for e in entries]; \
   len(set(names)) == len(names) or sys.exit("bench runs share a test name"); \
   print(" ".join("|".join([n] + e.split()) for n, e in zip(names, entries)))' $(DESIGN_JSON))
-BENCH_RUNS := $(foreach entry,$(BENCH_ENTRIES),$(firstword $(subst |, ,$(entry))))
 BENCH_CASES := $(firstword $(shell $(PYTHON) -c 'import json, sys; \
   print(" ".join((json.load(open(sys.argv[1])).get("bench") or {}).get("data") or []))' $(DESIGN_JSON)))
+
+# Runs beyond the design file's, on cases in the same folder. Sign-off takes
+# at most twelve bench runs, and the design file lists twelve, so these run
+# only in the targets below.
+BENCH_DESIGN_RUNS := $(foreach entry,$(BENCH_ENTRIES),$(firstword $(subst |, ,$(entry))))
+BENCH_MORE := $(filter-out $(BENCH_DESIGN_RUNS),gap_worst reset_cut)
+BENCH_ENTRIES += $(foreach name,$(BENCH_MORE),$(name)|+test=$(name)|+cases=$(BENCH_CASES))
+BENCH_RUNS := $(BENCH_DESIGN_RUNS) $(BENCH_MORE)
 bench_plusargs = $(filter-out $(1),$(subst |, ,$(filter $(1)|%,$(BENCH_ENTRIES))))
 
 # Iteration count of the build, for the cases and the loop demo
@@ -42,7 +49,7 @@ VERILATOR_DIR := $(SIM_BUILD)/verilator
 POPPY_DIR := $(SIM_BUILD)/poppy
 XPROP_DIR := $(SIM_BUILD)/xprop
 
-.PHONY: bench bench-cases bench-four-state bench-loop-demo xprop xprop-demo sim-force
+.PHONY: bench bench-cases bench-four-state bench-loop-demo bench-loop-count-demo xprop xprop-demo sim-force
 sim-force:
 
 # One run into $(1).log, with its verdict and wall time in $(1).time. The
@@ -108,6 +115,30 @@ bench-loop-demo: $(VERILATOR_DIR)/bench
 	  *) echo "bench-loop-demo: the workload failed, but not first on the loop bound"; exit 1 ;; \
 	esac; \
 	echo "bench-loop-demo: the check failed on a loop bound of $(LOOP_DEMO_LIMIT) cycles, as it must"
+
+# A case whose stream ends one frame before a weight change reaches the
+# output, with no reset to cut the change off. The model writes it only for
+# this target, which passes only when the loop's count at the end of the run
+# fails.
+LOOP_COUNT_DEMO_DIR := $(SIM_BUILD)/loop_count_demo
+
+bench-loop-count-demo: $(VERILATOR_DIR)/bench
+	@mkdir -p $(LOOP_COUNT_DEMO_DIR)
+	$(PYTHON) model/gen_cases.py --iterations $(BENCH_ITERATIONS) --out $(LOOP_COUNT_DEMO_DIR)/cases stream_end \
+	  > $(LOOP_COUNT_DEMO_DIR)/cases.log
+	$(VERILATOR_DIR)/bench +test=stream_end +cases=$(LOOP_COUNT_DEMO_DIR)/cases +period_ns=$(PERIOD_NS) \
+	  > $(LOOP_COUNT_DEMO_DIR)/stream_end.log 2>&1 || true
+	@verdict=$$(grep -v '^- ' $(LOOP_COUNT_DEMO_DIR)/stream_end.log | tail -n 1); \
+	count=$$(grep -m 1 '^MISMATCH.*weight changes were seen to take effect' $(LOOP_COUNT_DEMO_DIR)/stream_end.log); \
+	grep '^LOOP' $(LOOP_COUNT_DEMO_DIR)/stream_end.log; \
+	if [ "$$verdict" != "BENCH FAIL" ]; then \
+	  echo "bench-loop-count-demo: stream_end gave '$$verdict'"; exit 1; \
+	fi; \
+	if [ -z "$$count" ]; then \
+	  echo "bench-loop-count-demo: stream_end failed, but not on the count of weight changes"; exit 1; \
+	fi; \
+	echo "$$count"; \
+	echo "bench-loop-count-demo: the count failed on a change that never reached the output, as it must"
 
 # Poppy, in four states
 $(POPPY_DIR)/%.run: $(RTL_FILES) $(BENCH_FILES) sim-force
