@@ -49,6 +49,7 @@ help:
 	@echo "make exceptions  timing exceptions of the constraints | exceptions-demo: the same on a multicycle path"
 	@echo "make rf-read-paths   register-file read paths at SS with the last sign-off's parasitics"
 	@echo "make bench-loop-demo   the testbench's loop check on a bound below the measured loop"
+	@echo "make bench-loop-count-demo   the loop's count on a case whose stream ends before a change shows"
 	@echo "make check-abstract-demo   the abstract check on a Liberty model with a pin turned round"
 	@echo "make signoff     the whole sign-off from a clean checkout (outside CI); i2-signoff for the derivative"
 
@@ -75,12 +76,12 @@ test-release:
 test-derivative:
 	$(MAKE) --no-print-directory -j 1 BLOCK=buyo_cfr_i2 derivative-test
 
-release-test: model-test check-cases bench bench-loop-demo xprop xprop-demo function checks \
+release-test: model-test check-cases bench bench-loop-demo bench-loop-count-demo xprop xprop-demo function checks \
   check-floorplan-demo exceptions exceptions-demo early equivalence check-abstract-demo
 
 # The derivative through detailed routing and its checks; its hand-off views
 # and equivalence check come with its closure.
-derivative-test: bench bench-loop-demo xprop function checks exceptions early
+derivative-test: bench bench-loop-demo bench-loop-count-demo xprop function checks exceptions early
 
 # The whole sign-off. Release 1.0 also writes and checks its hand-off views;
 # the derivative's run takes four cores, which its size needs in memory.

@@ -331,6 +331,56 @@ Swap frame to output, ``D - A - 63`` frames      3 (``D - A - 63``)
 Output register                                  ``K_OUT + 1``
 ===============================================  ==================
 
+The sustained cadence spreads its samples evenly. Sample ``k`` is accepted
+``floor(k * 5875 / 2048)`` cycles after sample 0, so consecutive samples are
+2 or 3 cycles apart, and the loop bound is given for that cadence. It is this
+spacing that bounds an input gap, not the count of 2,048 samples in 5,875
+cycles. A source that kept only the count could send 2,048 samples at the
+minimum spacing of 2 cycles and then wait 5,875 - 2 x 2,047 = 1,781 cycles.
+
+Let ``g`` be the input gap across a swap, that is the cycles from the last
+sample accepted before edge ``e + SWAP_CYCLES`` to the first one at or after
+it. The wait for the swap frame is then at most ``g - 1``, and with every
+later frame at most 3 cycles long the loop is at most
+
+``SWAP_CYCLES + (g - 1) + 3 (D - A - 63) + K_OUT + 1 = 201 + g + 3 (D - A - 63)``
+
+A gap anywhere else between the swap and the output adds only ``g - 3``, so
+the gap across the swap is the worst place for it. The reference model's unit
+tests check the formula at one and two iterations for gaps of 2, 3, 50, 190
+and 191 cycles.
+
+==========  ===============  ============  ============  ======================
+Iterations  ``D - A - 63``   Loop          At ``g = 3``  Largest ``g`` for 640
+==========  ===============  ============  ============  ======================
+1           4                ``213 + g``   216           427
+2           83               ``450 + g``   453           190
+3           162              ``687 + g``   690           none
+==========  ===============  ============  ============  ======================
+
+At the sustained cadence ``g`` is at most 3, so two iterations take at most
+453 cycles and meet the 640-cycle bound with 187 to spare. They still meet it
+with a single gap of up to 190 cycles across a swap, and a gap of 191 cycles
+followed by 3-cycle frames misses by one. The table of steps counts a full 3
+cycles for the wait, which is why Timing constants below gives 217 and 454.
+
+The exactly even spread has no more than seven 3-cycle spacings in a row, so
+it gives at most ``201 + ceil((D - A - 62) * 5875 / 2048)`` cycles, that is
+216 at one iteration and 442 at two. The testbench's workload run reaches
+both. The gap_worst run keeps 2,048 samples in every 5,875 cycles, but makes
+the gap across one swap and every frame after it up to the output 3 cycles
+long, and reaches 216 and 453 cycles.
+
+Off the cadence the loop grows with the gap. The testbench's close_169 run,
+for example, stops its input for 301 cycles across a swap, 250 of them after
+edge ``e + SWAP_CYCLES``, and then sends a sample every 2 cycles. Its loop at
+two iterations is ``200 + 250 + 2 x 83 + 2 = 618`` cycles.
+
+A reset that falls after the swap but before sample ``n*`` leaves ends the
+change with no output sample, since cancellation stays off after a reset
+until a pulse is built again (`Reset`_). Such a change has no loop, and the
+testbench counts it as cut off rather than timing it.
+
 Reset
 -----
 

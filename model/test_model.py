@@ -304,6 +304,35 @@ class Packets(unittest.TestCase):
         self.assertEqual(edges, [10, 12, 14, 16])
 
 
+
+class Loop(unittest.TestCase):
+    def loop(self, iterations, gap):
+        """Loop of a close at edge 300 with frames 3 cycles apart, but for a
+        gap of `gap` cycles after the last sample before the swap is due."""
+        close = 300
+        before = close + model.SWAP_CYCLES - 1
+        count = (before - 10) // 3 + 1
+        frames = model.ITERATION_DELAY * iterations - model.A - model.HALF_PULSE
+        samples = [(before - 3 * k, 100, -100) for k in reversed(range(count))]
+        samples += [(before + gap + 3 * k, 100, -100) for k in range(frames + 10)]
+        words = config_words() + pulse_words(0) + [(close, 1, model.power_report(0, 1000))]
+        result = model.run(model.Stimulus(samples, words), iterations)
+        update = result.updates[0]
+        self.assertEqual(update.accept, close)
+        return result.outputs[update.n_star][0] - close
+
+    def test_gap_across_the_swap(self):
+        for iterations in (1, 2):
+            frames = model.ITERATION_DELAY * iterations - model.A - model.HALF_PULSE
+            for gap in (2, 3, 50, 190, 191):
+                with self.subTest(iterations=iterations, gap=gap):
+                    self.assertEqual(self.loop(iterations, gap), 201 + gap + 3 * frames)
+
+    def test_bound_at_two_iterations(self):
+        self.assertEqual(self.loop(2, 3), 453)
+        self.assertEqual(self.loop(2, 190), 640)
+        self.assertEqual(self.loop(2, 191), 641)
+
 class Datapath(unittest.TestCase):
     def test_samples_pass_without_cancellation(self):
         generator = random.Random(4)

@@ -95,8 +95,10 @@ module buyo_cfr_tb;
   int update_count;
   int expected_iterations;
 
-  // Index of the first sample after the mid-run reset
+  // Index of the first sample after the mid-run reset, and the number of
+  // outputs expected before it
   int second_sample_base;
+  int first_outputs;
 
   // Run state
   int edge_number;
@@ -131,6 +133,7 @@ module buyo_cfr_tb;
   bit loop_settled [MAX_UPDATES];
   int loop_oldest;
   int loop_checked;
+  int loop_cut;
   int loop_worst;
   bit loop_missed;
 
@@ -323,6 +326,9 @@ module buyo_cfr_tb;
     for (int n = 1; n < out_count; n++)
       if (expect_out[n][63:32] <= expect_out[n-1][63:32])
         case_error($sformatf("expected output samples %0d and %0d are out of order", n - 1, n));
+    first_outputs = 0;
+    while (first_outputs < out_count && (reset_fall == 0 || int'(expect_out[first_outputs][63:32]) <= reset_rise))
+      first_outputs++;
 
     // Packet words
     for (int j = 0; j < word_count; j++) begin
@@ -576,9 +582,17 @@ module buyo_cfr_tb;
             loop_worst = cycles;
         end
       end else if (!second && reset_fall > 0 && e > reset_fall) begin
-        // A reset before the output drops the change. It is not timed here,
-        // because the end-of-run check already fails it as a sample not seen.
-        loop_settled[u] = e > reset_rise;
+        // A reset before the output drops the change. It counts as cut off
+        // only where the case expects its output sample after the reset, and
+        // the count at the end fails any other.
+        if (e > reset_rise) begin
+          loop_settled[u] = 1'b1;
+          if (sample >= first_outputs) begin
+            loop_cut++;
+            $display("LOOP update %0d, closed at edge %0d, cut off by the reset at edge %0d before output sample %0d",
+                     u, loop_closed[u], reset_fall, sample);
+          end
+        end
       end else if (e - loop_closed[u] > loop_limit) begin
         loop_settled[u] = 1'b1;
         loop_missed = 1'b1;
@@ -592,15 +606,27 @@ module buyo_cfr_tb;
   endtask
 
   task automatic report_loop();
+    string changes;
+    string cut;
+
     if (update_count == 0) begin
       $display("LOOP no weight change in this run, bound %0d", loop_limit);
       return;
     end
-    $display("LOOP %0d weight change%s checked as they happened, worst %0d cycles, bound %0d",
-             loop_checked, loop_checked == 1 ? "" : "s", loop_worst, loop_limit);
-    if (loop_checked != update_count)
+
+    // Literals go straight into strings, since an empty one in a
+    // conditional expression prints as a space
+    changes = "weight changes";
+    if (loop_checked == 1)
+      changes = "weight change";
+    cut = "";
+    if (loop_cut > 0)
+      cut = $sformatf(", %0d cut off by a reset", loop_cut);
+    $display("LOOP %0d %s checked as they happened%s, worst %0d cycles, bound %0d",
+             loop_checked, changes, cut, loop_worst, loop_limit);
+    if (loop_checked + loop_cut != update_count)
       mismatch($sformatf("only %0d of %0d weight changes were seen to take effect within the loop bound",
-                         loop_checked, update_count));
+                         loop_checked, update_count - loop_cut));
   endtask
 
   // Figures
@@ -679,6 +705,9 @@ module buyo_cfr_tb;
         if (target != int'(updates[u][31:0]))
           mismatch($sformatf("update %0d: closing word at edge %0d gives n* = %0d, the case has %0d",
                              u, closed, target, int'(updates[u][31:0])));
+        // Cut off by the reset, with no output to time
+        if (!second && reset_fall > 0 && int'(updates[u][31:0]) >= first_outputs)
+          continue;
         if (output_base + int'(updates[u][31:0]) >= output_end
             || out_edge[output_base + int'(updates[u][31:0])] < 0) begin
           mismatch($sformatf("update %0d: output sample %0d was not seen", u, int'(updates[u][31:0])));

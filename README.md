@@ -153,13 +153,19 @@ covers the plan. The first pass, its paths and what it leaves open are in
   constraints, which time `scan_en` at the functional period, miss by
   12.27 ps into the frame gate (listed in `signoff/pending` for the flow
   check; sign-off holds `scan_en` at 0 in func); its loop's worst run leaves
-  22 cycles under the bound; six DRC draws left 122 of its 400 windows
+  22 cycles under the bound, with an input gap of 301 cycles across a swap,
+  while at the sustained cadence the loop is at most 453 cycles (specification,
+  Loop; `gap_worst` reaches it); six DRC draws left 122 of its 400 windows
   unread, 35 of them over the pulse SRAMs
   ([runs/drc_windows.rst](runs/drc_windows.rst)).
 - The hold margin at FF is thin (+4.3 ps, an SRAM write-data path).
-- The testbench's live loop check has two branches that no committed case
-  reaches: a weight change cut off by a reset before it takes effect, and a
-  count of changes that falls short. The model writes no case with either.
+- Sign-off takes at most twelve bench runs, and the design files list twelve.
+  Two more runs of each block's own cases, `gap_worst` (the worst loop at the
+  sustained cadence) and `reset_cut` (a weight change cut off by a reset
+  before it takes effect), run only in the project's bench targets
+  (`make bench`, `make i2-bench`), so sign-off's coverage, mutants and
+  gate-level runs do not see them. A count of weight changes that
+  falls short fails only on a bad case (`make bench-loop-count-demo`).
 - The views' parasitics come from the layout tool's extraction, which gives
   about 10% more wire capacitance than sign-off's, so the views' own sessions
   read +1.4 ps of setup at SS against sign-off's +9.8 ps. The hand-off
@@ -185,15 +191,15 @@ That first checks that the tools below are installed
 (`tools/check_installed.sh`), then runs release 1.0's steps and the
 derivative's side by side, on 8 and 7 threads. Release 1.0's are the
 reference model's tests, the project's checks on their bad cases, the
-testbench, the loop check's demo, the four-state reset check and its demo,
+testbench, the loop check's two demos, the four-state reset check and its demo,
 sign-off of lock, design, bench, coverage and mutants, synthesis and the
 layout flow at full size through detailed routing and GDS, the project's
 floorplan, lane, scan, routed-track, clock, SLVT, cell-count and flow checks
 and the floorplan check's demo on a moved lane, the exception check and its
 demo, sign-off's early checks on the placed design, the equivalence check of
 the hand-off netlist against the RTL, and the abstract check with its demo.
-The derivative's are its testbench of twelve runs on its own cases, its loop
-demo, the reset check, its function sign-off, its flow through detailed
+The derivative's are its testbench of fourteen runs on its own cases, its two
+loop demos, the reset check, its function sign-off, its flow through detailed
 routing and GDS with the same project checks, the exception check and
 sign-off's early checks.
 `make signoff` builds the whole flow to GDS, every hand-off view with the
