@@ -1,7 +1,8 @@
 # Equivalence of the hand-off netlist with the RTL (eqcheck). Included by
 # tools.mk.
 #
-# The reference is the RTL as gatesyn writes it for the check. Scan is
+# The reference is the RTL as gatesyn writes it for the check, with the design
+# file's defines given as -D, as synthesis gets them. Scan is
 # compared in the functional mode (scan_en held at 0), and the scan outputs,
 # which the RTL ties low and the chains drive after layout, are taken off the
 # reference and off a copy of the netlist. eqcheck refuses a path through a
@@ -10,9 +11,11 @@
 # 2 is no answer, which may hide a fault.
 
 EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
-# The views' netlist, which the abstract's session writes. VIEW_DIR is set
-# after this file is read, so its folder is named here.
-EQ_NETLIST = $(FLOW_DIR)/views/buyo_cfr.v
+# The views' netlist, under the block's cell name. VIEW_DIR is set after this
+# file is read, so its folder is named here. The RTL's top stays buyo_cfr.
+EQ_NETLIST = $(FLOW_DIR)/views/$(BLOCK).v
+EQ_REF_TOP = buyo_cfr
+EQ_THREADS ?= $(FLOW_THREADS)
 EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(EQ_LIB_DIR)/fakeram7_256x32.lib
@@ -20,16 +23,17 @@ EQ_LIST = $(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))
 comma = ,
 
 .PHONY: equivalence
-equivalence: $(EQ_NETLIST:.v=.lef) tools/eqcheck.job scripts/drop_ports.py
+equivalence: $(EQ_NETLIST) tools/eqcheck.job scripts/drop_ports.py
 	test -n "$(realpath $(BUILD_DIR))"
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top buyo_cfr $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	gatesyn ref --top $(EQ_REF_TOP) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || (tail -20 $(EQ_DIR)/ref.log; exit 1)
 	$(PYTHON) scripts/drop_ports.py $(EQ_NETLIST) scan_out -o $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e "/^#/d" -e "s|@LIBS@|$(EQ_LIST)|" $(if $(EQ_THREADS),-e "s/^threads: .*/threads: $(EQ_THREADS)/") \
+	sed -e "/^#/d" -e "s|@LIBS@|$(EQ_LIST)|" -e "s|@REF_TOP@|$(EQ_REF_TOP)|" -e "s|@NETLIST_TOP@|$(BLOCK)|" \
+	  $(if $(EQ_THREADS),-e "s/^threads: .*/threads: $(EQ_THREADS)/") \
 	  tools/eqcheck.job > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -15 eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0
