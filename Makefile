@@ -51,6 +51,7 @@ help:
 	@echo "make bench-loop-demo   the testbench's loop check on a bound below the measured loop"
 	@echo "make bench-loop-count-demo   the loop's count on a case whose stream ends before a change shows"
 	@echo "make check-abstract-demo   the abstract check on a Liberty model with a pin turned round"
+	@echo "make views-timing   the views' setup and hold against the last whole sign-off run | views-timing-demo"
 	@echo "make signoff     the whole sign-off from a clean checkout (outside CI); i2-signoff for the derivative"
 
 # Sign-off's own runs take the block's thread share.
@@ -79,23 +80,27 @@ test-derivative:
 release-test: model-test check-cases bench bench-loop-demo bench-loop-count-demo xprop xprop-demo function checks \
   check-floorplan-demo exceptions exceptions-demo early equivalence check-abstract-demo
 
-# The derivative through detailed routing and its checks; its hand-off views
-# and equivalence check come with its closure.
-derivative-test: bench bench-loop-demo bench-loop-count-demo xprop function checks exceptions early
+# The derivative through detailed routing and its checks, and its views'
+# abstract check with its demo. Its equivalence check runs in i2-signoff
+# only, since it takes longer than the rest of CI.
+derivative-test: bench bench-loop-demo bench-loop-count-demo xprop function checks exceptions early \
+  check-abstract-demo
 
-# The whole sign-off. Release 1.0 also writes and checks its hand-off views;
-# the derivative's run takes four cores, which its size needs in memory.
+# The whole sign-off, then the hand-off views from sign-off's own extraction
+# and their checks, which compare the views' timing with that run's. The
+# derivative's run takes four cores, which its size needs in memory.
 ifeq ($(BLOCK),buyo_cfr)
-SIGNOFF_CHECKS = checks equivalence views check-abstract-demo check-handoff-demo scan-sim scan-sim-demo exceptions
+SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions
 SIGNOFF_RUN_JOBS =
 else
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop
 SIGNOFF_RUN_JOBS = -j 4
 endif
+HANDOFF_CHECKS = views check-abstract-demo check-handoff-demo views-timing views-timing-demo
 
 signoff: $(SIGNOFF_CHECKS)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/full
-	$(MAKE) --no-print-directory rf-read-paths
+	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) rf-read-paths equivalence
 
 # Timing exceptions of the sign-off constraints: only the reset bound
 .PHONY: exceptions exceptions-demo rf-read-paths

@@ -49,7 +49,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
-``build/flow/views/``. None of them is kept in the repository, since they are
+``build/flow/views/``. The two-iteration derivative's views come from ``make
+i2-views`` in ``build/buyo_cfr_i2/flow/views/``, with the cell name
+``buyo_cfr_i2`` in every file and file name, although its layout keeps the
+top module's name. None of them is kept in the repository, since they are
 rebuilt from it.
 
 ===================  ========================================================
@@ -62,7 +65,7 @@ Liberty, SS and FF   timing models, each written in a session that loads only
                      its own corner, from constraints without a driving cell
 Netlist              the routed netlist with the scan chains stitched, without
                      taps, fill and decap cells
-SPEF, SS and FF      parasitics of the routed nets
+SPEF, SS and FF      parasitics of the routed nets, as sign-off extracts them
 SDC, by mode         hand-off constraints, ``func`` and ``shift``, at SS and at
 and corner           FF, which stand alone (Hand-off constraints below)
 ===================  ========================================================
@@ -73,12 +76,14 @@ and would hide hold misses at the top. The constraints that the models are
 written from have no driving cell on the ports, so that no driver delay is
 counted into the model's arcs.
 
-The parasitics of the views come from the layout tool's extraction, with
-the platform's rules. On this layout it gives about 10% more wire capacitance
-than the extraction that sign-off uses, so the views' own timing sessions
-read +1.4 ps of setup slack at SS where sign-off reads +9.8 ps, and +2.7 ps
-of hold slack at FF where sign-off reads +4.3 ps. The Liberty models and the
-hand-off constraints' clock arrivals are written from these parasitics.
+The parasitics of the views are sign-off's own extraction of the final
+layout, from a run of its parasitics check alone. The Liberty models and the
+hand-off constraints' clock arrivals are written with them loaded. ``make
+views-timing`` times the hand-off netlist with the views' SPEF under the
+sign-off constraints, in both modes at SS and FF, and fails unless every
+worst setup and hold slack lies within 1 ps of the figure of the last whole
+sign-off run. On release 1.0 (run 48) and on the derivative (run 47) all
+sixteen figures agree within 0.01 ps (run record on the hand-off views).
 
 The abstract check (part of ``make views``) fails unless the abstract, the
 netlist and both Liberty models name the same pins with the same directions,
@@ -86,7 +91,9 @@ the abstract has M9 power pins for VDD and VSS, and no M7 shape of the
 abstract comes near a reserved track. ``make check-abstract-demo`` shows it
 failing on a model with one pin's direction turned round. The equivalence
 check (``make equivalence``) proves the hand-off netlist equal to the RTL,
-with ``scan_en`` at 0.
+with ``scan_en`` at 0. For the derivative it compares the netlist with the
+RTL built with ``CFR_ITERATIONS = 2``, and has given no answer yet within its
+budget.
 
 The SRAMs have a typical-only Liberty view, which the constraints derate by
 10% either way at every corner. Every figure on this page that depends on
@@ -100,16 +107,16 @@ Clock and reset
 The block has one clock, ``clk``, at 1.41 GHz (709 ps) in functional use and
 100 MHz in scan shift. Its tree is built inside the block from the ``clk``
 port on the south edge, and the SRAMs' clock pins hang on the same tree as
-the flip-flops. The insertion delay from the port to the registers, on the
-extracted layout of run 36, is:
+the flip-flops. The insertion delay from the port to the registers, on run
+36's layout with sign-off's extraction, is:
 
 ======  ========================  =============================
 Corner  Mean arrival at the       Arrival at the reference
         registers, ps             flip-flop, early to late, ps
 ======  ========================  =============================
-SS      263                       239.8 to 279.0
+SS      263                       242.3 to 283.7
 TT      194
-FF      156                       142.5 to 165.0
+FF      156                       144.7 to 167.6
 ======  ========================  =============================
 
 The reference flip-flop is the one nearest the mean arrival, from which the
@@ -182,12 +189,12 @@ file names the flip-flop and the two figures. For the layout of this release
 ======  =================  ================
 Corner  Early arrival, ps  Late arrival, ps
 ======  =================  ================
-SS      239.8              279.0
-FF      142.5              165.0
+SS      242.3              283.7
+FF      144.7              167.6
 ======  =================  ================
 
 At SS, for example, the functional input budget of 290 ps becomes an input
-delay of 569.0 ps at most and 239.8 ps at least against ``clk`` at the port.
+delay of 573.7 ps at most and 242.3 ps at least against ``clk`` at the port.
 
 The top uses these files in two ways. When it times the block from its
 Liberty views, the views already carry the same insertion delay, and the
@@ -204,6 +211,158 @@ hand-off files equals that under the sign-off constraints (within 0.1 ps),
 and the output slack is 3.7 to 11.6 ps smaller, because the sign-off
 constraints share the clock path with the reference flip-flop and recover
 its common pessimism (run record on the hand-off constraints).
+
+Top-level read
+--------------
+
+``make top-read`` reads the views the way a top would. The block sits as a
+macro in a small die, a register stage for each neighbour sits beside the edge
+that carries its pins, and every port is timed across the boundary against
+the block's Liberty model. The layout tool runs one session for each corner,
+SS and FF, and times both modes in it. ``scripts/top_wrapper.py`` writes the
+wrapper netlist from the port list of the hand-off netlist, and the wrapper's
+constraints from the hand-off constraint files, into ``build/top_read/``.
+``scripts/top_read.tcl`` places and times it.
+
+Each session reads the platform's technology LEF and RVT cell LEF, the
+block's abstract, the corner's RVT register and buffer libraries, and the
+block's model of that corner. The wrapper ``buyo_cfr_top`` holds the block as
+``u_block`` and one DFFHQNx2_ASAP7_75t_R register for every bit of every port
+except ``clk`` and ``rst_n``:
+
+==========  ===============  ==========================================
+Ports       Stand-in for     Registers
+==========  ===============  ==========================================
+``in_*``    upconverter      33, each driving an input of the block
+``out_*``   predistortion    33, each taking an output of the block
+``pkt_*``   packet router    67 driving the block's inputs, 67 taking
+                             its outputs
+``scan_*``  test controller  17 driving ``scan_en`` and ``scan_in``, 16
+                             taking ``scan_out``
+==========  ===============  ==========================================
+
+``clk`` and ``rst_n`` come straight from the wrapper's own ports. A BUFx4
+buffer stands for the top's clock tree and clocks the registers, so that their
+clock pins do not load the block's ``clk`` net.
+
+The die is the block with a margin of 10.368 um to the west and east and
+10.800 um to the south and north, 232.146 x 153.900 um for release 1.0.
+``place_macro`` puts the block at (10.368, 10.800) um, a point of a grid of
+1.728 x 2.16 um. In x that grid steps by whole sites, M5 tracks and periods of
+the reserved M7 tracks, and in y by whole rows and M4 tracks, so the block's
+pins and its open M7 tracks keep their place on the track grid. Each register
+starts 1 um outside the edge of the pin that it drives or takes, level with
+that pin, and detailed placement then legalizes it in the rows. The read fails
+if a register ends up inside the block or beside another edge. On release 1.0
+every register lies within 3.0 um of its pin. Nothing is routed. The data
+wires are estimated from the placement with the platform's resistance and
+capacitance per micron.
+
+Clocking follows Clock and reset above. The wrapper's ``clk`` port has the
+driving cell of the hand-off constraints (BUFx4_ASAP7_75t_R) and feeds the
+block's pin directly. That pin is a propagated clock pin, so the model adds
+its own insertion delay, as it did for the hand-off constraints. The
+registers are ideal clock pins without slew, with the reference arrival from
+the header of each hand-off file as their latency (the early arrival for hold
+and the late one for setup, 242.3 and 283.7 ps at SS and 144.7 and 167.6 ps at
+FF). That is the clock that a top which balances the block delivers. Note that
+the block's ``clk`` pin must not be an ideal clock pin. The timer then takes
+the model's own tree off the pin, and every boundary path moves by 200 to 250
+ps at SS.
+
+For each hand-off file the generator writes wrapper constraints with the same
+clock, uncertainty, derates and driving cell on ``clk``. In the functional
+mode they also hold ``scan_en`` at 0 on the block's pin. The derates apply to
+the model's arcs as to any cell's, and read that way the model gives the
+netlist's port slack (below). The port delays are not applied in the
+wrapper. Each one becomes the budget of its port group instead, the delay
+less the reference arrival for an input and plus it for an output, which
+gives back the budgets of Port budgets above.
+
+For every port group in each mode, the read reports:
+
+- The worst setup and hold slack across the boundary, from the neighbour's
+  registers into the model's setup and hold arcs for inputs, and from the
+  model's clock-to-output arcs into the registers for outputs.
+- The top's use of the setup budget. For an input it is the late delay from
+  the register's clock pin to the block's pin, and for an output the wire from
+  the pin plus the register's setup time.
+
+A group is met when both slacks are at least 0 and the use is within the
+budget. Hold is judged on the slack alone, because every hold budget is 0.
+The read fails on a missed group, on a pin that no setup or no hold path
+crosses, on a missing or unreadable view, on an instance without a timing
+model, and on a line of a hand-off file that the generator cannot read.
+
+The same ``make top-read`` also reads each hand-off file unchanged on the
+model alone, in a second wrapper (``buyo_cfr_through``) whose ports reach the
+block's pins without wires, and reports the worst port slack of each group.
+This repeats the check of ``make views`` with the model in place of the
+routed netlist.
+
+``scan_en`` is timed in neither mode. The models are written in the
+functional mode with ``scan_en`` held at 0, so they have no arc on it, and
+the shift mode's paths from ``scan_en`` are not checked here. ``rst_n`` passes
+straight through untimed, because it is asynchronous and its bound lies
+inside the block, where the views check it.
+
+On the views of release 1.0 (the layout of run 36), ``make top-read`` gave the
+figures below, in under 2 s for the four sessions. Slack and use are in ps, at
+SS and at FF, in the functional mode.
+
+==============  =====  ===============  ======  ============  =============  ============
+Ports           Edge   Neighbour        Budget  Top's use     Setup slack    Hold slack
+==============  =====  ===============  ======  ============  =============  ============
+``in_*``        west   upconverter      290     125.0, 56.2   391.9, 532.1   118.3, 47.1
+``out_*``       east   predistortion    320     28.1, 15.3    439.6, 560.2   43.1, 17.9
+``pkt_*`` in    west   packet router    390     153.0, 69.3   356.7, 520.4   119.0, 47.3
+``pkt_*`` out   west   packet router    390     31.6, 15.5    420.3, 539.4   31.5, 13.6
+``scan_*`` in   south  test controller  290     144.8, 65.5   362.0, 522.5   117.3, 48.0
+``scan_*`` out  south  test controller  320     37.5, 15.0    400.3, 544.6   21.4, 9.4
+==============  =====  ===============  ======  ============  =============  ============
+
+In the shift mode every group has at least 9,647.7 ps of setup slack at SS
+and 9,811.4 ps at FF, with the same hold slack as above. The top's use is
+largest at the heaviest pins. For example, ``pkt_in_data[35]`` presents
+16.2 fF at SS, and its register takes 153.0 ps to reach it. The thinnest
+figure is the hold slack into the test controller's registers on
+``scan_out`` at FF. The block leaves 20.1 ps of output hold there under the
+hand-off constraints (below), and a register right at the pin takes about 11
+ps of it for its own hold time, which leaves 9.4 ps. A top that captures the
+block's outputs in registers right at the pins has 9.4 to 17.9 ps of hold
+slack at FF.
+
+Read unchanged on the model, the hand-off files give the worst port slack of
+the check on the routed netlist in ``make views`` within 2.2 ps:
+
+=================  ========  ==========  ========  ==========
+Port paths         SS model  SS netlist  FF model  FF netlist
+=================  ========  ==========  ========  ==========
+Inputs, setup      83.8      82.4        190.4     189.8
+Inputs, hold       32.0      32.9        9.4       11.2
+Outputs, setup     53.3      55.2        159.9     162.1
+Outputs, hold      41.2      39.8        20.1      18.5
+=================  ========  ==========  ========  ==========
+
+A session by hand on the same views, which left the model's arcs without
+derates, read the outputs 11 to 20 ps better than the netlist. That is why
+the wrapper keeps the derates on the model.
+
+``make top-read-demo`` adds 500 ps to every delay table of ``out_valid`` in
+a copy of the SS model (``scripts/slow_arc.py``) and reads it at SS. It passes
+only when the read fails on ``out_*`` in the functional mode and on no other
+group. On release 1.0 it printed::
+
+    func   out_*       east   predistortion        320       28.1    -24.2     49.3  missed
+    TOP-READ FAIL buyo_cfr at SS: a port group misses its budget or the boundary
+    top-read-demo: the read failed on the slow out_valid, as it must
+
+The 500 ps cost 525 ps of slack, because the late derate applies to the
+model's arcs.
+
+Not checked: routed wires, the top's own clock tree and its skew (the
+registers see exactly the reference arrival), crosstalk, and the paths of the
+wrapper's own ports, which have no delays.
 
 Routing and power
 -----------------

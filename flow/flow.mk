@@ -10,9 +10,11 @@
 #   make grt          global route with repair at SS and FF
 #   make route        then detailed route and fill cells
 #   make final        final DEF, netlist, parasitics and the merged GDS
-#   make views        abstract, netlist, parasitics, timing models and hand-off
-#                     constraints by mode and corner   build/flow/views/
+#   make views        abstract, netlist, sign-off's parasitics, timing models and
+#                     hand-off constraints by mode and corner   build/flow/views/
 #   make check-abstract-demo   the abstract check fails on a model with a pin turned round
+#   make views-timing the views' setup and hold at SS and FF against the last
+#                     whole sign-off run | views-timing-demo: on the layout tool's own SPEF
 #   make checks       floorplan and scan (placed and routed), clock tree, SLVT share,
 #                     cell count, the routed design's DRC, slack, placement, supply
 #                     and routing (check-flow)
@@ -148,78 +150,118 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_2_rout
 	test -f $(FLOW_RESULTS)/6_final.def
 	test -f $@
 
-# Hand-off views: the abstract and netlist in one session, and each corner's
-# parasitics and timing model in a session of its own, from the functional
-# constraints without their port drivers, which a timing model would count
-# into every arc.
+# Hand-off views, under the block's own cell name. A derivative's layout keeps
+# the top module's name (buyo_cfr), so its views are renamed as they are
+# written. The parasitics are those that sign-off extracts from the final
+# layout, from a run of its parasitics check alone. The abstract and netlist
+# come from one session, and each corner's timing model from a session of its
+# own, from the functional constraints without their port drivers, which a
+# timing model would count into every arc.
 VIEW_DIR = $(FLOW_DIR)/views
+VIEW_CELL = $(BLOCK)
+LAYOUT_TOP = buyo_cfr
 VIEW_CORNERS = slow fast
-VIEW_RUN = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_DIR)/buyo_cfr.sdc VIEW_DIR=$(VIEW_DIR)
+corner_tag = $(if $(filter slow,$(1)),SS,FF)
+VIEW_RUN = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_DIR)/layout/model.sdc \
+  VIEW_DIR=$(VIEW_DIR) VIEW_CELL=$(VIEW_CELL)
+
+# Renaming a view file; the GDS needs KLayout's Python module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+rename_view = $(1) scripts/rename_views.py $(2) $(3) --old $(LAYOUT_TOP) --new $(VIEW_CELL)
 
 VIEW_MODES = func shift
-HANDOFF_SDC = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/buyo_cfr_$(mode)_$(corner).sdc))
+HANDOFF_SDC = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(mode)_$(corner).sdc))
 
-.PHONY: views check-abstract-demo check-handoff-demo
-views: $(VIEW_DIR)/abstract_check.txt $(HANDOFF_SDC)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/buyo_cfr.gds
-	rm -f $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
+.PHONY: views check-abstract-demo check-handoff-demo views-timing views-timing-demo
+views: $(VIEW_DIR)/abstract_check.txt $(HANDOFF_SDC) $(VIEW_DIR)/$(VIEW_CELL).gds \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).spef)
 	ls -l $(VIEW_DIR)
 
-$(VIEW_DIR)/buyo_cfr.sdc: constraints/func.sdc
+# Sign-off's extraction. The run empties its folder first, so the stamp is
+# written only once it has passed. Sessions on the routed database read the
+# SPEF as the run wrote it, since the database keeps the layout's name.
+PARASITICS_RUN = $(SIGNOFF_OUT)/parasitics
+layout_spef = $(PARASITICS_RUN)/parasitics/$(call corner_tag,$(1)).spef
+$(PARASITICS_RUN)/extracted: $(FLOW_RESULTS)/6_final.gds $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_JOBS) --only parasitics --out $(PARASITICS_RUN)
+	test -s $(call layout_spef,slow) && test -s $(call layout_spef,fast)
+	touch $@
+
+$(VIEW_DIR)/$(VIEW_CELL)_%.spef: $(PARASITICS_RUN)/extracted scripts/rename_views.py
 	mkdir -p $(VIEW_DIR)
+	$(call rename_view,$(PYTHON),$(call layout_spef,$*),$@)
+
+$(VIEW_DIR)/layout/model.sdc: constraints/func.sdc
+	mkdir -p $(VIEW_DIR)/layout
 	grep -v "^ *set_driving_cell" $< > $@
 
-$(VIEW_DIR)/buyo_cfr.lef: $(FLOW_RESULTS)/6_final.gds flow/views.tcl
-	mkdir -p $(VIEW_DIR)
+$(VIEW_DIR)/layout/$(LAYOUT_TOP).lef: $(FLOW_RESULTS)/6_final.gds flow/views.tcl
+	mkdir -p $(VIEW_DIR)/layout
 	$(VIEW_RUN) VIEW_KIND=abstract VIEW_CORNER=slow $(PNR_SCRIPT) flow/views.tcl > $(VIEW_DIR)/abstract.log 2>&1
 
-$(VIEW_DIR)/buyo_cfr_%.lib: $(FLOW_RESULTS)/6_final.gds flow/views.tcl $(VIEW_DIR)/buyo_cfr.sdc
-	$(VIEW_RUN) VIEW_KIND=timing VIEW_CORNER=$* $(PNR_SCRIPT) flow/views.tcl > $(VIEW_DIR)/timing_$*.log 2>&1
+$(VIEW_DIR)/layout/$(LAYOUT_TOP).v: $(VIEW_DIR)/layout/$(LAYOUT_TOP).lef
+	test -s $@
+
+$(VIEW_DIR)/$(VIEW_CELL).lef: $(VIEW_DIR)/layout/$(LAYOUT_TOP).lef scripts/rename_views.py
+	$(call rename_view,$(PYTHON),$<,$@)
+
+$(VIEW_DIR)/$(VIEW_CELL).v: $(VIEW_DIR)/layout/$(LAYOUT_TOP).v scripts/rename_views.py
+	$(call rename_view,$(PYTHON),$<,$@)
+
+$(VIEW_DIR)/$(VIEW_CELL).gds: $(FLOW_RESULTS)/6_final.gds scripts/rename_views.py
+	mkdir -p $(VIEW_DIR)
+	$(call rename_view,$(KLAYOUT_PYTHON),$<,$@)
+
+$(VIEW_DIR)/$(VIEW_CELL)_%.lib: $(PARASITICS_RUN)/extracted $(FLOW_RESULTS)/6_final.gds flow/views.tcl \
+  $(VIEW_DIR)/layout/model.sdc
+	$(VIEW_RUN) VIEW_KIND=timing VIEW_CORNER=$* VIEW_SPEF=$(call layout_spef,$*) $(PNR_SCRIPT) flow/views.tcl \
+	  > $(VIEW_DIR)/timing_$*.log 2>&1
 	grep -A1 "worst slack" $(VIEW_DIR)/timing_$*.log
 	test -f $@
 
-# Abstract check: the reserved M7 tracks, the M9 power pins, and the pins of
-# the abstract and of both timing models against the netlist's ports. The
-# report is kept only when the check passes.
-VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/buyo_cfr_$(corner).lib)
-abstract_check = $(PYTHON) scripts/check_abstract.py $(VIEW_DIR)/buyo_cfr.lef --netlist $(VIEW_DIR)/buyo_cfr.v \
-  $(addprefix --liberty ,$(1)) > $(2)
+# Abstract check: the reserved M7 tracks, the M9 power pins, the cell's name,
+# and the pins of the abstract and of both timing models against the
+# netlist's ports. The report is kept only when the check passes.
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(VIEW_CELL)_$(corner).lib)
+abstract_check = $(PYTHON) scripts/check_abstract.py $(VIEW_DIR)/$(VIEW_CELL).lef --cell $(VIEW_CELL) \
+  --netlist $(VIEW_DIR)/$(VIEW_CELL).v $(addprefix --liberty ,$(1)) > $(2)
 
-$(VIEW_DIR)/abstract_check.txt: $(VIEW_DIR)/buyo_cfr.lef $(VIEW_LIBS) scripts/check_abstract.py
+$(VIEW_DIR)/abstract_check.txt: $(VIEW_DIR)/$(VIEW_CELL).lef $(VIEW_DIR)/$(VIEW_CELL).v $(VIEW_LIBS) scripts/check_abstract.py
 	@$(call abstract_check,$(VIEW_LIBS),$@.new); status=$$?; cat $@.new; test $$status -eq 0
 	mv $@.new $@
 
 # The same check with the FF model's out_valid turned to an input; passes
 # only when the check fails on that pin.
-ABSTRACT_DEMO_LIB = $(VIEW_DIR)/demo/buyo_cfr_fast.lib
+ABSTRACT_DEMO_LIB = $(VIEW_DIR)/demo/$(VIEW_CELL)_fast.lib
 check-abstract-demo: $(VIEW_DIR)/abstract_check.txt
 	mkdir -p $(VIEW_DIR)/demo
-	sed '/pin("out_valid")/,/direction/ s/direction : output;/direction : input;/' $(VIEW_DIR)/buyo_cfr_fast.lib \
+	sed '/pin("out_valid")/,/direction/ s/direction : output;/direction : input;/' $(VIEW_DIR)/$(VIEW_CELL)_fast.lib \
 	  > $(ABSTRACT_DEMO_LIB)
-	@if $(call abstract_check,$(VIEW_DIR)/buyo_cfr_slow.lib $(ABSTRACT_DEMO_LIB),$(VIEW_DIR)/demo/abstract.log); then \
+	@if $(call abstract_check,$(VIEW_DIR)/$(VIEW_CELL)_slow.lib $(ABSTRACT_DEMO_LIB),$(VIEW_DIR)/demo/abstract.log); then \
 	  echo "check-abstract-demo: the check passed a model with out_valid turned to an input"; exit 1; \
 	fi; \
-	grep -E "^pins of buyo_cfr_fast.lib +FAIL .*out_valid" $(VIEW_DIR)/demo/abstract.log \
+	grep -E "^pins of $(VIEW_CELL)_fast.lib +FAIL .*out_valid" $(VIEW_DIR)/demo/abstract.log \
 	  || { cat $(VIEW_DIR)/demo/abstract.log; echo "check-abstract-demo: the check failed, but not on out_valid"; exit 1; }; \
 	echo "check-abstract-demo: the check failed on the bad file, as it must"
 
 # Hand-off constraints by mode and corner: the sign-off constraints with the
-# port budgets as plain delays against clk, from the clock arrival that
-# sign-off counts them from. Each is then read alone against the routed block,
-# and its port paths must meet.
-$(VIEW_DIR)/clock_arrival_%.txt: $(VIEW_DIR)/buyo_cfr_%.lib constraints/func.sdc flow/views.tcl
-	$(VIEW_RUN) VIEW_SDC=constraints/func.sdc VIEW_KIND=arrival VIEW_CORNER=$* $(PNR_SCRIPT) flow/views.tcl \
-	  > $(VIEW_DIR)/arrival_$*.log 2>&1 || (tail -5 $(VIEW_DIR)/arrival_$*.log; exit 1)
+# port budgets as plain delays against clk, from the clock arrival at the
+# flip-flop nearest the mean arrival, as the layout tool picks it. Each is
+# then read alone against the routed block, and its port paths must meet.
+$(VIEW_DIR)/clock_arrival_%.txt: $(VIEW_DIR)/$(VIEW_CELL)_%.lib constraints/func.sdc flow/views.tcl
+	$(VIEW_RUN) VIEW_SDC=constraints/func.sdc VIEW_KIND=arrival VIEW_CORNER=$* VIEW_SPEF=$(call layout_spef,$*) \
+	  $(PNR_SCRIPT) flow/views.tcl > $(VIEW_DIR)/arrival_$*.log 2>&1 || (tail -5 $(VIEW_DIR)/arrival_$*.log; exit 1)
 	test -s $@
 
 handoff_check = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=$(1) \
-  HANDOFF_SPEF=$(VIEW_DIR)/buyo_cfr_$(2).spef HANDOFF_CORNER=$(2) $(PNR_SCRIPT) scripts/check_handoff.tcl > $(3) 2>&1
+  HANDOFF_SPEF=$(call layout_spef,$(2)) HANDOFF_CORNER=$(2) $(PNR_SCRIPT) scripts/check_handoff.tcl > $(3) 2>&1
 
 define handoff_rule
-$(VIEW_DIR)/buyo_cfr_$(1)_$(2).sdc: constraints/$(1).sdc $(VIEW_DIR)/clock_arrival_$(2).txt $(VIEW_DIR)/buyo_cfr.lef scripts/handoff_sdc.tcl scripts/check_handoff.tcl
+$(VIEW_DIR)/$(VIEW_CELL)_$(1)_$(2).sdc: constraints/$(1).sdc $(VIEW_DIR)/clock_arrival_$(2).txt $(VIEW_DIR)/$(VIEW_CELL).v \
+  scripts/handoff_sdc.tcl scripts/check_handoff.tcl
 	mkdir -p $(VIEW_DIR)/draft
-	tclsh scripts/handoff_sdc.tcl constraints/$(1).sdc $(1) $(if $(filter slow,$(2)),SS,FF) \
-	  $(VIEW_DIR)/clock_arrival_$(2).txt $(VIEW_DIR)/buyo_cfr.v $(VIEW_DIR)/draft/$$(notdir $$@)
+	tclsh scripts/handoff_sdc.tcl constraints/$(1).sdc $(1) $(call corner_tag,$(2)) \
+	  $(VIEW_DIR)/clock_arrival_$(2).txt $(VIEW_DIR)/$(VIEW_CELL).v $(VIEW_DIR)/draft/$$(notdir $$@)
 	@$$(call handoff_check,$(VIEW_DIR)/draft/$$(notdir $$@),$(2),$(VIEW_DIR)/handoff_$(1)_$(2).log); status=$$$$?; \
 	  grep HANDOFF $(VIEW_DIR)/handoff_$(1)_$(2).log; test $$$$status -eq 0
 	mv $(VIEW_DIR)/draft/$$(notdir $$@) $$@
@@ -228,13 +270,62 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call hand
 
 # The same check on a hand-off file that still sources a helper; passes only
 # when the check fails.
-check-handoff-demo: $(VIEW_DIR)/buyo_cfr_func_slow.sdc
+check-handoff-demo: $(VIEW_DIR)/$(VIEW_CELL)_func_slow.sdc
 	mkdir -p $(VIEW_DIR)/demo
-	{ echo "source constraints_helper.tcl"; cat $<; } > $(VIEW_DIR)/demo/buyo_cfr_func_slow.sdc
-	@if $(call handoff_check,$(VIEW_DIR)/demo/buyo_cfr_func_slow.sdc,slow,$(VIEW_DIR)/demo/handoff.log); then \
+	{ echo "source constraints_helper.tcl"; cat $<; } > $(VIEW_DIR)/demo/$(VIEW_CELL)_func_slow.sdc
+	@if $(call handoff_check,$(VIEW_DIR)/demo/$(VIEW_CELL)_func_slow.sdc,slow,$(VIEW_DIR)/demo/handoff.log); then \
 	  echo "check-handoff-demo: the check passed a file that sources a helper"; exit 1; \
 	fi; \
 	grep HANDOFF $(VIEW_DIR)/demo/handoff.log; echo "check-handoff-demo: the check failed on the bad file, as it must"
+
+# Views timing: setup and hold of the hand-off netlist with the views'
+# parasitics under the sign-off constraints, at SS and FF in both modes,
+# against the figures of the last whole sign-off run. The sessions run in
+# OpenROAD, whose timer gave sign-off's figures to 0.01 ps on the same files;
+# the layout tool's read 0.8 ps less setup slack at SS.
+VIEW_TIMING_DIR = $(VIEW_DIR)/timing
+VIEW_TIMING_REPORT ?= $(SIGNOFF_OUT)/full/report.json
+VIEW_TIMING_RESULTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_TIMING_DIR)/$(mode)_$(corner).txt))
+TIMER_SCRIPT = openroad -no_init -threads $(SIDE_THREADS) -exit
+
+# Mode, corner, SPEF, result file
+views_timing = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_NETLIST=$(VIEW_DIR)/$(VIEW_CELL).v VIEW_CELL=$(VIEW_CELL) VIEW_SPEF=$(3) \
+  VIEW_MODE=$(1) VIEW_CORNER=$(2) RESULT_FILE=$(4) $(TIMER_SCRIPT) scripts/views_timing.tcl > $(4:.txt=.log) 2>&1 \
+  || { tail -5 $(4:.txt=.log); exit 1; }
+check_views_timing = $(PYTHON) scripts/check_views_timing.py --report $(VIEW_TIMING_REPORT) \
+  --parasitics-report $(PARASITICS_RUN)/report.json --def $(FLOW_RESULTS)/6_final.def
+
+define views_timing_rule
+$(VIEW_TIMING_DIR)/$(1)_$(2).txt: $(VIEW_DIR)/$(VIEW_CELL).v $(VIEW_DIR)/$(VIEW_CELL)_$(2).spef constraints/$(1).sdc \
+  scripts/views_timing.tcl
+	mkdir -p $(VIEW_TIMING_DIR)
+	rm -f $$@
+	$$(call views_timing,$(1),$(2),$(VIEW_DIR)/$(VIEW_CELL)_$(2).spef,$$@)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call views_timing_rule,$(mode),$(corner)))))
+
+# The four sessions run side by side.
+views-timing:
+	$(MAKE) --no-print-directory -j 4 $(VIEW_TIMING_RESULTS)
+	$(check_views_timing) --table $(VIEW_TIMING_DIR)/table.txt $(VIEW_TIMING_RESULTS)
+
+# The same check in the functional mode at SS on the layout tool's own
+# extraction (the flow's final SPEF); passes only when the check fails on
+# that setup figure.
+VIEW_TIMING_DEMO_DIR = $(VIEW_DIR)/demo
+views-timing-demo: $(VIEW_DIR)/$(VIEW_CELL).v $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEW_TIMING_DEMO_DIR)
+	$(call rename_view,$(PYTHON),$(FLOW_RESULTS)/6_final.spef,$(VIEW_TIMING_DEMO_DIR)/layout_tool.spef)
+	$(call views_timing,func,slow,$(VIEW_TIMING_DEMO_DIR)/layout_tool.spef,$(VIEW_TIMING_DEMO_DIR)/func_slow.txt)
+	@if $(check_views_timing) $(VIEW_TIMING_DEMO_DIR)/func_slow.txt --modes func --corners SS \
+	    > $(VIEW_TIMING_DEMO_DIR)/views_timing.log; then \
+	  cat $(VIEW_TIMING_DEMO_DIR)/views_timing.log; \
+	  echo "views-timing-demo: the check passed the layout tool's own parasitics"; exit 1; \
+	fi; \
+	cat $(VIEW_TIMING_DEMO_DIR)/views_timing.log; \
+	grep -q -E "^func +SS +setup .* FAIL$$" $(VIEW_TIMING_DEMO_DIR)/views_timing.log \
+	  || { echo "views-timing-demo: the check failed, but not on setup at SS"; exit 1; }; \
+	echo "views-timing-demo: the check failed on the layout tool's own parasitics, as it must"
 
 # Setup paths of the placed design at SS, grouped by module
 .PHONY: place-report

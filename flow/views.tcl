@@ -1,11 +1,12 @@
 # Hand-off views of the routed block. One session makes the abstract, and one
-# session for each corner makes its parasitics and timing model, because with
-# several corners loaded every model gets the slow clock-to-output.
+# session for each corner makes its timing model, because with several corners
+# loaded every model gets the slow clock-to-output.
 # Environment: VIEW_KIND (abstract, timing or arrival), VIEW_CORNER (slow or fast),
-# VIEW_SDC, VIEW_DIR, LAYOUT_ODB, PLATFORM_DIR.
+# VIEW_SDC, VIEW_SPEF, VIEW_CELL, VIEW_DIR, LAYOUT_ODB, PLATFORM_DIR.
 set platform $::env(PLATFORM_DIR)
 set kind $::env(VIEW_KIND)
 set out $::env(VIEW_DIR)
+set cell $::env(VIEW_CELL)
 
 # Libraries of the corner, SRAM view last
 set corner_tag [dict get {slow SS fast FF} $::env(VIEW_CORNER)]
@@ -33,7 +34,7 @@ if {$kind eq "abstract"} {
   # Every layer in use is blocked over the whole block. On M7 that blockage
   # is cut into stripes between the reserved tracks, which stay open for the
   # top's buses, with half a wire and the spacing kept clear on each side.
-  write_abstract_lef -bloat_occupied_layers $out/buyo_cfr.lef
+  write_abstract_lef -bloat_occupied_layers $out/layout/buyo_cfr.lef
   set die [$block getDieArea]
   set width [ord::dbu_to_microns [$die dx]]
   set height [ord::dbu_to_microns [$die dy]]
@@ -45,13 +46,13 @@ if {$kind eq "abstract"} {
       append stripes [format "     RECT  %.3f 0 %.3f %s ;\n" $x0 $x1 $height]
     }
   }
-  set file [open $out/buyo_cfr.lef]
+  set file [open $out/layout/buyo_cfr.lef]
   set text [read $file]
   close $file
   if {![regsub {(\n    LAYER M7 ;\n)     RECT [^\n]*\n} $text "\\1$stripes" text]} {
     error "views: no M7 blockage in the abstract"
   }
-  set file [open $out/buyo_cfr.lef w]
+  set file [open $out/layout/buyo_cfr.lef w]
   puts -nonewline $file $text
   close $file
 
@@ -64,18 +65,18 @@ if {$kind eq "abstract"} {
       }
     }
   }
-  write_verilog -remove_cells $physical $out/buyo_cfr.v
+  write_verilog -remove_cells $physical $out/layout/buyo_cfr.v
   exit
 }
 
 # Clock arrival for the hand-off constraints: early and late at the register
-# that the sign-off constraints count port budgets from, the one nearest the
-# mean arrival, with the parasitics that the timing session wrote
+# nearest the mean arrival, as the sign-off helper picks it in this tool, with
+# sign-off's parasitics. Sign-off's own timer picks a neighbour of it.
 if {$kind eq "arrival"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
-  read_spef $out/buyo_cfr_$::env(VIEW_CORNER).spef
+  read_spef $::env(VIEW_SPEF)
   set reference [dict get [at_mean_arrival clk] -reference_pin]
   with_output_to_variable text [list report_arrival -digits 3 $reference]
   if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
@@ -88,26 +89,27 @@ if {$kind eq "arrival"} {
   exit
 }
 
-# Timing views: constraints measured on the built tree, extracted wires
+# Timing views: constraints measured on the built tree, with the parasitics
+# that sign-off extracted. They are read ahead of the constraints too, so that
+# the port budgets count from the extracted tree as in sign-off.
 set ::clock_tree_built 1
+read_spef $::env(VIEW_SPEF)
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/buyo_cfr_$::env(VIEW_CORNER).spef
-read_spef $out/buyo_cfr_$::env(VIEW_CORNER).spef
+read_spef $::env(VIEW_SPEF)
 
 report_worst_slack -max
 report_worst_slack -min
 
 # The model adds the clock's source latency itself.
 set_clock_latency -source 0 [all_clocks]
-set model $out/buyo_cfr_$::env(VIEW_CORNER).lib
-write_timing_model -library_name buyo_cfr_$::env(VIEW_CORNER) $model
+set model $out/${cell}_$::env(VIEW_CORNER).lib
+write_timing_model -library_name ${cell}_$::env(VIEW_CORNER) -cell_name $cell $model
 
 # Header of the model
 set note "  /*
-   * Buyo-CFR at the $corner_tag corner, written from the routed layout with the
-   * parasitics extracted from it (buyo_cfr_$::env(VIEW_CORNER).spef).
+   * Buyo-CFR ($cell) at the $corner_tag corner, written from the routed layout
+   * with the parasitics that sign-off extracted from it (${cell}_$::env(VIEW_CORNER).spef).
    * The SRAMs (fakeram7_256x32) have a typical-only Liberty view, which the
    * constraints derate by 10% either way. Every arc whose path passes
    * through an SRAM is therefore an estimate.

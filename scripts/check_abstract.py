@@ -205,6 +205,7 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True, help="netlist whose ports the pins must match")
     parser.add_argument("--liberty", type=Path, action="append", default=[],
                         help="Liberty model whose pins must match too; may be given more than once")
+    parser.add_argument("--cell", help="name that the abstract's MACRO must have")
     args = parser.parse_args()
 
     try:
@@ -212,6 +213,8 @@ def main():
             if not path.is_file():
                 raise Failure(f"can't read {path}")
         name, size, rects, pins = read_abstract(args.lef)
+        if args.cell and name != args.cell:
+            raise Failure(f"the abstract is MACRO {name}, not {args.cell}")
         ports = netlist_ports(args.netlist, name)
     except (Failure, OSError, UnicodeDecodeError, ValueError, IndexError) as error:
         print(f"abstract check: FAIL, {error}")

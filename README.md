@@ -23,7 +23,9 @@ of 5e12ba5 rebuilt release 1.0 with the same final DEF byte for byte and
 passed `make signoff` and `--release` again (run 48). The release record is
 [runs/release_1_0.rst](runs/release_1_0.rst).
 `make views` builds the hand-off views (GDS, LEF, Liberty at SS and FF,
-netlist, SPEF, and constraints by mode and corner) into `build/flow/views/`;
+netlist, SPEF from sign-off's own extraction, and constraints by mode and
+corner) into `build/flow/views/`, and `make views-timing` holds their timing
+to the last whole sign-off run's within 1 ps;
 [doc/integration.rst](doc/integration.rst) says how a top uses them.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
@@ -96,8 +98,12 @@ configuration `signoff/buyo_cfr_i2.toml`), with ten SRAMs, all six read ports
 and six lanes. `make i2-TARGET` builds any target for it in
 `build/buyo_cfr_i2`. **It is not signed off for release.** Its first full
 pass (run 47) ended in SIGNOFF PASS, but its outline is not yet a goal of
-its locked limits, and its hand-off views and their equivalence check are
-still to come.
+its locked limits. Its hand-off views (`make i2-views`) carry the cell name
+`buyo_cfr_i2`, and their setup and hold slack equal run 47's within 0.01 ps
+(`make i2-views-timing`, [runs/handoff_views.rst](runs/handoff_views.rst)).
+The equivalence check of their netlist against the RTL at two iterations
+(`make i2-equivalence`) ends without an answer within its 40-minute budget,
+so that netlist is not yet proved (listed in `signoff/pending`).
 
 <img src="runs/buyo_cfr_i2_placed_modules.png" alt="Derivative, placed by module" width="420">
 
@@ -166,9 +172,11 @@ covers the plan. The first pass, its paths and what it leaves open are in
   (`make bench`, `make i2-bench`), so sign-off's coverage, mutants and
   gate-level runs do not see them. A count of weight changes that
   falls short fails only on a bad case (`make bench-loop-count-demo`).
-- The views' parasitics come from the layout tool's extraction, which gives
-  about 10% more wire capacitance than sign-off's, so the views' own sessions
-  read +1.4 ps of setup at SS against sign-off's +9.8 ps. The hand-off
+- The views' timing models are written by the layout tool, whose timer
+  reads up to 0.8 ps less setup slack than sign-off's with the same
+  parasitics, and the hand-off constraints count from the layout tool's
+  choice of reference flip-flop, a neighbour of sign-off's
+  ([runs/handoff_views.rst](runs/handoff_views.rst)). The hand-off
   constraints stand alone and are checked against the block, but no top-level
   session has read them or the views.
 - The rtl check rests on random cycles for 1,854 of 51,913 compare points
@@ -197,16 +205,20 @@ layout flow at full size through detailed routing and GDS, the project's
 floorplan, lane, scan, routed-track, clock, SLVT, cell-count and flow checks
 and the floorplan check's demo on a moved lane, the exception check and its
 demo, sign-off's early checks on the placed design, the equivalence check of
-the hand-off netlist against the RTL, and the abstract check with its demo.
+the hand-off netlist against the RTL, and the abstract check with its demo,
+on views whose parasitics come from a run of sign-off's parasitics check.
 The derivative's are its testbench of fourteen runs on its own cases, its two
 loop demos, the reset check, its function sign-off, its flow through detailed
-routing and GDS with the same project checks, the exception check and
-sign-off's early checks.
-`make signoff` builds the whole flow to GDS, every hand-off view with the
-constraints for each mode and corner, and the scan-shift simulation, runs
-the full sign-off, and then reports the register-file read paths with
-sign-off's parasitics; it runs outside CI. `make i2-signoff` does the same
-for the derivative, without views, on four cores. `make help` lists the stages
+routing and GDS with the same project checks, the exception check,
+sign-off's early checks, and the abstract check of its views with its demo.
+Its equivalence check runs only in `make i2-signoff`.
+`make signoff` builds the whole flow to GDS and the scan-shift simulation,
+runs the full sign-off, then builds every hand-off view from sign-off's
+extraction with the constraints for each mode and corner, checks them (the
+abstract and hand-off constraint checks, the equivalence check and the views'
+timing against that run, with their demos) and reports the register-file
+read paths with sign-off's parasitics; it runs outside CI. `make i2-signoff`
+does the same for the derivative, with its whole run on four cores. `make help` lists the stages
 (`synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`, `checks`,
 `equivalence`) and the demos.
 
