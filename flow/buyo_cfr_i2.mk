@@ -8,3 +8,19 @@
 # 1.6:1, long side east-west.
 export DIE_AREA = 0 0 241.920 151.470
 export CORE_AREA = 2.160 2.160 239.760 149.310
+
+# Scan chains are stitched after the final global placement. Stitched after
+# the first one, which places without pins, the chains (16 columns by x, each
+# from the south edge to the north and back) tied each module to the column
+# it had then. The final placement moved the builder, adapter and frame unit
+# across the die, and the chains dragged each detector's reciprocal square
+# root with them to the far side of the die from its detector (run 47:
+# iteration 1's at x = 11 um, its detector at x = 219 um), which missed by up
+# to 94 ps at placement.
+SCAN_STITCH_AFTER = global_place
+
+# The tree builder moves clock gates (the frame gate went 70 um south in run
+# 47), and the scan enable's buffer for a large gate stays where the gate was
+# before the tree. After the tree, each such buffer moves beside its gate
+# (flow/scan_enable.tcl, follow_scan_enable_gates).
+export SCAN_ENABLE_FOLLOW_GATES = 1

@@ -50,9 +50,16 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/post_pdn.tcl
 
 # Placement: chains stitched after the first global placement, pins by side,
-# fence drivers joined before legalization.
+# fence drivers joined before legalization. A block whose file sets
+# SCAN_STITCH_AFTER = global_place has its chains stitched after the final
+# global placement instead, so that chains drawn on the placement without
+# pins do not hold modules where that placement left them.
 export PLACE_DENSITY = 0.62
+ifeq ($(SCAN_STITCH_AFTER),global_place)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/stitch.tcl
+else
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/stitch.tcl
+endif
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl

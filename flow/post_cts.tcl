@@ -2,6 +2,13 @@
 # set, and their port delays then count from the register nearest the mean
 # arrival, so they are read again before the repair.
 set ::clock_tree_built 1
+
+# The clock gates' scan enable buffers follow the gates that the tree moved,
+# where the block asks for it (flow/scan_enable.tcl).
+if {[env_var_equals SCAN_ENABLE_FOLLOW_GATES 1]} {
+  source [file join [file dirname [info script]] scan_enable.tcl]
+  follow_scan_enable_gates
+}
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 

@@ -210,3 +210,78 @@ proc build_scan_enable_tree {} {
   utl::info FLW 940 [format "Scan enable: %d repeaters taken out; %d flip-flops and %d clock gates on a new tree under %d branches." \
     [llength $repeaters] [llength $flops] [expr {[llength $gates] + [llength $large]}] [llength $tops]]
 }
+
+# After the tree. The tree builder moves clock gates, and the gate branch's
+# buffers stay where the gates stood before it. Each buffer of the gate branch
+# moves to the centre of its loads, leaves first, so that each level follows
+# the one below. A large gate's own buffer moves halfway between the root and
+# its gate, which splits the long wire from the port into two of half the
+# length. Detailed placement then legalizes them. Used by blocks that set
+# SCAN_ENABLE_FOLLOW_GATES.
+proc follow_scan_enable_gates {} {
+  set block [ord::get_db_block]
+  set levels {}
+  set large {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^scan_enable_gate_([0-9]+)_[0-9]+_buffer$} $name -> level]} {
+      dict lappend levels $level $inst
+    } elseif {[string match scan_enable_large_*_buffer $name]} {
+      lappend large $inst
+    }
+  }
+  set root [$block findInst scan_enable_gate_root_buffer]
+  set moved 0
+  set distance 0.0
+  foreach level [lsort -integer [dict keys $levels]] {
+    foreach inst [dict get $levels $level] {
+      set xs {}
+      set ys {}
+      foreach iterm [[[scan_enable_output $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [scan_enable_place $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {![llength $xs]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs]) - [$master getWidth] / 2}]
+      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys]) - [$master getHeight] / 2}]
+      lassign [$inst getLocation] x0 y0
+      set distance [expr {$distance + hypot($x - $x0, $y - $y0)}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  if {[llength $large] && $root eq "NULL"} {
+    error "scan enable: large clock gates but no root buffer"
+  }
+  foreach inst $large {
+    set loads [lmap iterm [[[scan_enable_output $inst] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1} {
+      error "scan enable: [$inst getName] drives [llength $loads] pins, not one gate"
+    }
+    lassign [scan_enable_place [lindex $loads 0]] x1 y1
+    set box [$root getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set master [$inst getMaster]
+    set x [expr {($x0 + $x1) / 2 - [$master getWidth] / 2}]
+    set y [expr {($y0 + $y1) / 2 - [$master getHeight] / 2}]
+    lassign [$inst getLocation] xa ya
+    set distance [expr {$distance + hypot($x - $xa, $y - $ya)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  utl::info FLW 941 [format "Scan enable: %d buffers of the clock gates' branch moved after the tree, %.1f um in all." \
+    $moved [ord::dbu_to_microns [expr {round($distance)}]]]
+}
