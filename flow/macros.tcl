@@ -118,7 +118,6 @@ if {$two_sided} {
   set lane_y1 [expr {$core_y0 + [snap_down [expr {$region_y1 - $::plan_allocator_room - $core_y0}] $row_height]}]
 }
 
-set lane_edges {}
 dict for {side lanes} [plan_lane_insts [llength $delay]] {
   if {![llength $lanes]} {
     continue
@@ -138,7 +137,6 @@ dict for {side lanes} [plan_lane_insts [llength $delay]] {
   foreach inst [concat $lanes [dict get $boundary $side]] {
     $lane_group addInst $inst
   }
-  dict set lane_edges $side [list $lane_x0 $lane_x1]
   set lane_area [expr {($lane_x1 - $lane_x0) * ($lane_y1 - $lane_y0)}]
   set inputs [llength [dict get $boundary $side]]
   utl::info FLW 911 [format "Fence lane_fence_%s: %d cells, %d of them input registers, %.1f x %.1f um at (%.1f %.1f), %.1f%% full." \
@@ -150,48 +148,6 @@ dict for {side lanes} [plan_lane_insts [llength $delay]] {
 # taps (top-level cells between its allocator and the port selects) settled
 # on the register-file fence's edges, 85 um apart, since it may enter neither
 # fence (runs 40 and 41). There top-level logic that drives a fence joins it.
-# With lanes on both sides, each side's iteration keeps the rest of its cells
-# (detector with its reciprocal square root, combiner, delay-line control and
-# input registers) in a fence between its lanes and the core's edge, from the
-# south edge up, around its delay line. Without it the placer split iteration
-# 1's detector across the die (run 49: 4,988 of its cells west, 4,786 east,
-# beside the frame unit), and its peak path missed by 57 ps at placement.
-if {$two_sided} {
-  dict for {side iterations} [plan_iteration_insts [llength $delay]] {
-    if {![llength $iterations]} {
-      continue
-    }
-    lassign [dict get $lane_edges $side] lane_x0 lane_x1
-    if {$side eq "west"} {
-      set side_x0 $core_x0
-      set side_x1 $lane_x0
-    } else {
-      set side_x0 $lane_x1
-      set side_x1 $core_x1
-    }
-    set sram_area 0.0
-    foreach inst $delay {
-      set box [$inst getBBox]
-      if {[plan_um [$box xMin]] >= $side_x0 - 1e-6 && [plan_um [$box xMax]] <= $side_x1 + 1e-6} {
-        set sram_area [expr {$sram_area + ([plan_um [$box dx]] + $::plan_macro_halo) * ([plan_um [$box dy]] + $::plan_macro_halo)}]
-      }
-    }
-    set needed [expr {[plan_area $iterations] / $::plan_iteration_utilization + $sram_area}]
-    set side_y0 $core_y0
-    set side_y1 [expr {$core_y0 + [snap_down [expr {$needed / ($side_x1 - $side_x0)}] $row_height] + $row_height}]
-    set side_region [odb::dbRegion_create $block iteration_fence_$side]
-    $side_region setRegionType EXCLUSIVE
-    odb::dbBox_create $side_region [plan_dbu $side_x0] [plan_dbu $side_y0] [plan_dbu $side_x1] [plan_dbu $side_y1]
-    set side_group [odb::dbGroup_create $side_region iteration_fence_$side]
-    foreach inst $iterations {
-      $side_group addInst $inst
-    }
-    utl::info FLW 914 [format "Fence iteration_fence_%s: %d cells, %.1f x %.1f um at (%.1f %.1f), %.1f%% full around its delay line." \
-      $side [llength $iterations] [expr {$side_x1 - $side_x0}] [expr {$side_y1 - $side_y0}] $side_x0 $side_y0 \
-      [expr {100 * [plan_area $iterations] / (($side_x1 - $side_x0) * ($side_y1 - $side_y0) - $sram_area)}]]
-  }
-}
-
 if {$two_sided} {
   source [file join [file dirname [info script]] region.tcl]
   join_region_logic [plan_fence_groups]

@@ -11,8 +11,6 @@ set ::plan_lane_utilization 0.58
 set ::plan_boundary_pattern {^g_iter\\?\[(\d+)\\?\]\.u_iteration\.sample_}
 set ::plan_macro_halo 2.0
 set ::plan_allocator_room 20.0
-set ::plan_iteration_pattern {^g_iter\\?\[(\d+)\\?\]\.u_iteration\.}
-set ::plan_iteration_utilization 0.65
 
 proc plan_um {dbu} {
   return [ord::dbu_to_microns $dbu]
@@ -128,25 +126,6 @@ proc plan_lane_insts {iterations} {
       set side [expr {$iteration < $iterations / 2 ? "west" : "east"}]
       dict lappend found $side $inst
     }
-  }
-  return $found
-}
-
-# Cells of each iteration that no fence holds yet, but for its allocator,
-# which sits against the register file above its lanes, by the side of its
-# lanes. Used only where lanes stand on both sides of the register file.
-proc plan_iteration_insts {iterations} {
-  set found {west {} east {}}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![regexp $::plan_iteration_pattern $name -> iteration] || [$inst getGroup] ne "NULL"} {
-      continue
-    }
-    if {[regexp $::plan_lane_pattern $name] || [string match *.u_allocator.* [string map {\\ {}} $name]]} {
-      continue
-    }
-    set side [expr {$iteration < $iterations / 2 ? "west" : "east"}]
-    dict lappend found $side $inst
   }
   return $found
 }

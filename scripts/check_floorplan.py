@@ -51,9 +51,6 @@ PULSE_PREFIX = "u_store."
 REGION_PREFIX = "u_rf."
 REGION_NAME = "rf_fence"
 LANE_REGION_PREFIX = "lane_fence_"
-# With lanes on both sides of the register file, each side's iteration keeps
-# its other cells in a fence of its own.
-ITERATION_REGION_PREFIX = "iteration_fence_"
 KEPT_PREFIX = "u_reset_sync."
 
 # Each lane must have this share of its cells within reach of the fence, the
@@ -520,9 +517,7 @@ def main():
     # Register-file fence, and the lanes' fences beside it
     fence = [(name, boxes) for name, boxes in design.regions.items() if name == REGION_NAME]
     lane_fences = {name: boxes for name, boxes in design.regions.items() if name.startswith(LANE_REGION_PREFIX)}
-    iteration_fences = {name: boxes for name, boxes in design.regions.items()
-                        if name.startswith(ITERATION_REGION_PREFIX)}
-    others = sorted(set(design.regions) - {REGION_NAME} - set(lane_fences) - set(iteration_fences))
+    others = sorted(set(design.regions) - {REGION_NAME} - set(lane_fences))
     if len(fence) != 1 or not fence[0][1] or others:
         report.result("register-file fence", False,
                       f"{len(fence)} regions named {REGION_NAME}" + (f", unknown regions {others}" if others else ""))
@@ -543,7 +538,7 @@ def main():
         report.result("fence members inside", bool(members) and not outside and not missing,
                       f"{len(members)} cells in its group, {len(outside)} outside it, "
                       f"{len(missing)} register-file cells not in it")
-    for name, boxes in sorted(lane_fences.items()) + sorted(iteration_fences.items()):
+    for name, boxes in sorted(lane_fences.items()):
         members = next((group[0] for group in design.groups.values() if group[1] == name), [])
         outside = [member for member in members if member in cells and
                    not any(inside(((cells[member][0] + cells[member][2]) / 2, (cells[member][1] + cells[member][3]) / 2),
@@ -551,9 +546,8 @@ def main():
         area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
         filled = sum((cells[member][2] - cells[member][0]) * (cells[member][3] - cells[member][1])
                      for member in members if member in cells)
-        planned = "58%" if name.startswith(LANE_REGION_PREFIX) else "65%, the delay line's room aside,"
         print(f"{name + ' fill':28} info  {100 * filled / area:.1f}% ({len(members)} cells, "
-              f"{planned} planned at the floorplan)")
+              f"58% planned at the floorplan)")
         report.result(f"{name} inside", bool(members) and not outside,
                       f"{len(members)} cells in its group, {len(outside)} outside it")
 
