@@ -24,3 +24,11 @@ SCAN_STITCH_AFTER = global_place
 # before the tree. After the tree, each such buffer moves beside its gate
 # (flow/scan_enable.tcl, follow_scan_enable_gates).
 export SCAN_ENABLE_FOLLOW_GATES = 1
+
+# A hold ECO on the routed wires at the end of detailed routing
+# (flow/eco_hold.tcl): run 52's routes took scan_in[4]'s path into the first
+# flip-flop of its chain to -6.2 ps at FF, under the margin that repair after
+# global routing had met.
+export ROUTED_HOLD_ECO = 1
+# The flow erases HOLD_SLACK_MARGIN before routing; the ECO keeps the same margin.
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -51,7 +51,7 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/stitch.tcl flow/pins.tcl flow/r
 CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/parasitics.tcl flow/clock_gates.tcl flow/scan_enable.tcl \
   flow/pre_cts.tcl flow/post_cts.tcl $(LATE_TOOL_FILES)
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/pre_global_route.tcl \
-  flow/post_global_route.tcl flow/post_detail_route.tcl $(LATE_TOOL_FILES)
+  flow/post_global_route.tcl flow/post_detail_route.tcl flow/eco_hold.tcl $(LATE_TOOL_FILES)
 FINAL_INPUTS = $(FLOW_STAMPS)/route.sha flow/pre_final_report.tcl
 
 # A stamp is rewritten only when the content of its inputs, or the settings
