@@ -30,6 +30,7 @@ include flow/flow.mk
 include model/model.mk
 include tools/sim.mk
 include flow/scan.mk
+include flow/top.mk
 
 .PHONY: help test test-release test-derivative release-test derivative-test function early signoff
 
@@ -52,6 +53,8 @@ help:
 	@echo "make bench-loop-count-demo   the loop's count on a case whose stream ends before a change shows"
 	@echo "make check-abstract-demo   the abstract check on a Liberty model with a pin turned round"
 	@echo "make views-timing   the views' setup and hold against the last whole sign-off run | views-timing-demo"
+	@echo "make top-read    the views read at a small top, boundary timed at SS and FF | top-read-demo"
+	@echo "make worst-paths the worst ten setup ends at SS and hold ends at FF with the last sign-off's parasitics"
 	@echo "make signoff     the whole sign-off from a clean checkout (outside CI); i2-signoff for the derivative"
 
 # Sign-off's own runs take the block's thread share.
@@ -96,14 +99,14 @@ else
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop
 SIGNOFF_RUN_JOBS = -j 4
 endif
-HANDOFF_CHECKS = views check-abstract-demo check-handoff-demo views-timing views-timing-demo
+HANDOFF_CHECKS = views check-abstract-demo check-handoff-demo views-timing views-timing-demo top-read top-read-demo
 
 signoff: $(SIGNOFF_CHECKS)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/full
-	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) rf-read-paths equivalence
+	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) rf-read-paths worst-paths equivalence
 
 # Timing exceptions of the sign-off constraints: only the reset bound
-.PHONY: exceptions exceptions-demo rf-read-paths
+.PHONY: exceptions exceptions-demo rf-read-paths worst-paths
 exceptions:
 	$(PYTHON) scripts/check_exceptions.py constraints/func.sdc constraints/shift.sdc
 
@@ -127,3 +130,21 @@ rf-read-paths: $(FLOW_RESULTS)/6_final.gds scripts/rf_read_paths.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SPEF=$(SIGNOFF_OUT)/full/parasitics/SS.spef \
 	  REPORT_FILE=$(RF_REPORT) $(PNR_SCRIPT) scripts/rf_read_paths.tcl > $(FLOW_DIR)/rf_read_paths.log 2>&1; \
 	  status=$$?; head -4 $(RF_REPORT); tail -1 $(FLOW_DIR)/rf_read_paths.log; test $$status -eq 0
+
+# The worst ten endpoints of the functional mode with the last whole
+# sign-off's parasitics: setup at SS and hold at FF, in an OpenROAD session on
+# the final netlist (scripts/worst_paths.tcl says why not the layout tool).
+WORST_PATHS = $(FLOW_DIR)/worst_setup_SS.txt $(FLOW_DIR)/worst_hold_FF.txt
+worst-paths: $(FLOW_RESULTS)/6_final.gds scripts/worst_paths.tcl
+	test -f $(SIGNOFF_OUT)/full/parasitics/SS.spef
+	test -f $(SIGNOFF_OUT)/full/parasitics/FF.spef
+	@status=0; \
+	for entry in SS:setup FF:hold; do \
+	  corner=$${entry%%:*}; check=$${entry##*:}; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_NETLIST=$(FLOW_RESULTS)/6_final.v \
+	    LAYOUT_SPEF=$(SIGNOFF_OUT)/full/parasitics/$$corner.spef PATHS_CORNER=$$corner PATHS_CHECK=$$check \
+	    PATHS_COUNT=10 REPORT_FILE=$(FLOW_DIR)/worst_$${check}_$$corner.txt \
+	    openroad -no_init -threads $(SIDE_THREADS) -exit scripts/worst_paths.tcl \
+	    > $(FLOW_DIR)/worst_$${check}_$$corner.log 2>&1 || status=1; \
+	  cat $(FLOW_DIR)/worst_$${check}_$$corner.txt || status=1; \
+	done; test $$status -eq 0

@@ -29,7 +29,7 @@ Run                                         Placed      Flow setup  Flow hold   
                                                                                  +9.6
 ==========================================  ==========  ==========  ===========  ==========  =========
 
-Runs 50 and 51 are commit 325f61e, reverted in 9eef08c; run 53 is the flow
+Runs 50 and 51 are commit 8130ffe, reverted in 500f962; run 53 is the flow
 of the release.
 
 Flow check on ``scan_en``
