@@ -57,6 +57,43 @@ so the deck has not read them. 33 of them lie in the four northern rows,
 over the pulse SRAMs, whose own layout is a black box; the rest are scattered,
 five of them along the west edge (column 0).
 
+Release 1.0, five further draws
+-------------------------------
+
+Five more draws ran on release 1.0's layout (run 36's final DEF, byte for
+byte) for release 1.1, two at a time with three threads each, beside the
+derivative's flow runs::
+
+    signoff run signoff/buyo_cfr.toml --only drc --seed N -j 3 --out build/signoff/drc_seedN
+
+=========  ==========  =======================  ==========  =============  ========
+Draw       Windows     New to the earlier ones  Violations  Stock markers  Time
+=========  ==========  =======================  ==========  =============  ========
+seed 13    62          8                        0           34,546         957 s
+seed 14    62          7                        0           31,771         938 s
+seed 15    62          8                        0           32,330         1,013 s
+seed 16    62          8                        0           32,714         1,052 s
+seed 17    62          3                        0           33,415         872 s
+=========  ==========  =======================  ==========  =============  ========
+
+The window files of seeds 1 to 6 are no longer on the machine, so the count
+runs over the twelve draws whose files are: run 48's whole sign-off (the same
+62 windows as runs 35 and 36), seeds 7 to 12 and seeds 13 to 17. The "new"
+column counts against those. ``scripts/drc_windows.py --die 211.41 132.30``
+over the twelve::
+
+    drc windows: 265 of 308 read, 43 never read
+
+Never read, as (column, row) from the south-west corner on the grid of 22 x
+14 windows: 0,0 0,1 0,2 0,3 0,4 1,8 2,0 3,4 3,9 5,1 5,10 5,11 5,12 6,9 6,10
+6,11 6,12 6,13 8,12 8,13 9,9 9,10 9,11 9,12 9,13 11,0 11,11 11,13 12,10 12,11
+12,12 12,13 14,5 14,8 15,11 15,12 15,13 16,10 16,12 19,8 21,1 21,3 21,11.
+Rows 9 to 13 (y above 85 um) hold 28 of them, over and between the pulse
+SRAMs; column 0 (the west edge, the delay line and the input pins) holds five
+more. The earlier count, with seeds 1 to 6 and without seeds 13 to 17, found
+262; some of the 43 may be among the windows that seeds 1 to 6 read, but the
+count above does not rest on them.
+
 Two-iteration derivative
 ------------------------
 
