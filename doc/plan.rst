@@ -605,6 +605,28 @@ detector 1 and combiner 1 west of iteration 1's lanes, and detector 2 and
 combiner 2 east of iteration 2's, with combiner 2 toward the output pins
 and the adapter north-west, under the packet interface.
 
+Three steps of the derivative's flow differ from release 1.0's, each set in
+its own flow file, so that release 1.0's layout does not move:
+
+- The scan chains are stitched after the final global placement, not after
+  the first one, which places without pins. Chains drawn on that first
+  placement tied each module to the column it had then, and the final
+  placement dragged each detector's reciprocal square root to the far side
+  of the die.
+- After the clock tree, the scan enable's buffers for the clock gates follow
+  the gates, which the tree builder moves, and each large gate's own buffer
+  stands halfway between the enable's root at the port and its gate.
+- At the end of detailed routing, a hold ECO extracts the routed wires,
+  repairs hold to the flow's margin with every placed cell locked, and routes
+  the nets it touched again.
+
+Detector 1 still lies partly east of its lanes, beside the frame unit, and its
+peak comparison misses at placement before the tree builds; the repair after
+the tree meets it. Fences that keep each iteration's own logic beside its
+lanes took the placement within 5% of the period, but left the builder and
+detector 2 short after the tree, and were not kept (derivative closure
+record).
+
 The iteration boundary runs from combiner 1's result register
 (``g_iter[0].u_iteration.u_combiner``) to iteration 2's input register
 (``g_iter[1].u_iteration.sample_i``, ``sample_q`` and ``sample_valid``), 33

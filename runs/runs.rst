@@ -107,9 +107,23 @@ Run   What changed                         Placed    Tree      Global    Final  
 45    run 44, deeper scan_en tree          -110.3    -165.8    -84.8                                         derivative_floorplan.rst
 46    run 44, stronger scan_en gate tree   -110.3    -182.2                                                  derivative_floorplan.rst
 47    run 44 to the end, signed off        -110.3    -116.3    -39.9     +5.4      9         0     22,367     derivative_first_pass.rst
+49    chains stitched after the final      -56.9                         -3.33     2         0               derivative_closure.rst
+      placement; enable buffers follow
+      their gates after the tree
+50    49 with iteration fences, 50%        -44.0                         -42.05    18        0               derivative_closure.rst
+51    49 with iteration fences, 65%        -36.5                         -36.80    11        0               derivative_closure.rst
+52    49, large gate's enable buffer       -56.9                         +13.2     3         0               derivative_closure.rst
+      halfway from the root
+53    52 with a hold ECO after routing     -56.9     -92.1     -18.9     +14.5     3         0     22,409     derivative_closure.rst
 ====  ===================================  ========  ========  ========  ========  ========  ====  =========  ==============================
 
 Run 47's final slack is sign-off's at SS (functional mode); its hold at FF
-is +7.0 ps, and sign-off gave SIGNOFF PASS. Run 45 was stopped in detailed
+is +7.0 ps, and sign-off gave SIGNOFF PASS. The final slack of runs 49 to 51
+is the flow's own (its final report, ``scan_en`` included); that of runs 52
+and 53 is sign-off's at SS from ``signoff run --only slack``, whose hold at FF
+read -1.6 ps (run 52) and +9.6 ps (run 53). The tree and global-route slack
+of runs 49 to 52 was not kept; each of them rebuilt the same build folder.
+Runs 50 and 51 are commit 8130ffe, reverted in 500f962. Run 53 is the
+derivative of release 1.1. Run 45 was stopped in detailed
 routing and run 46 after the tree. Run 47 repeats run 44 exactly up to global
 route.
