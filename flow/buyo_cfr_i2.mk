@@ -18,6 +18,10 @@ export CORE_AREA = 2.160 2.160 239.760 149.310
 # iteration 1's at x = 11 um, its detector at x = 219 um), which missed by up
 # to 94 ps at placement.
 SCAN_STITCH_AFTER = global_place
+# The flow buffers the ports before that, so the scan ports get buffers of
+# their own after stitching (run 54's sign-off found six scan outputs that
+# met a flip-flop directly).
+export SCAN_PORT_BUFFERS = 1
 
 # The tree builder moves clock gates (the frame gate went 70 um south in run
 # 47), and the scan enable's buffer for a large gate stays where the gate was

@@ -171,3 +171,47 @@ proc scan_drive_port {block name net} {
   }
   $bterm connect $net
 }
+
+# A buffer at each scan port, beside its pin. Where the chains are stitched
+# after the final global placement, the flow has buffered the ports before
+# the chains reached them, so each scan port would meet a flip-flop directly.
+# Each buffer takes the port's net on the inside and gets a net of its own to
+# the port.
+proc scan_buffer_ports {cell_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} {
+    error "scan: no cell $cell_name"
+  }
+  set core [$block getCoreArea]
+  set count 0
+  foreach direction {in out} {
+    for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+      set name "scan_${direction}\[$chain\]"
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "scan: no net on port $name"
+      }
+      set inside [$bterm getNet]
+      set buffer [odb::dbInst_create $block $master "scan_${direction}_buffer_$chain"]
+      set outside [odb::dbNet_create $block "scan_${direction}_port_$chain"]
+      $bterm disconnect
+      $bterm connect $outside
+      if {$direction eq "in"} {
+        [$buffer findITerm A] connect $outside
+        [$buffer findITerm Y] connect $inside
+      } else {
+        [$buffer findITerm A] connect $inside
+        [$buffer findITerm Y] connect $outside
+      }
+      # Beside the pin, inside the core; legalization finds the site.
+      set box [$bterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  utl::info FLW 902 "Scan: $count scan ports buffered with $cell_name."
+}
