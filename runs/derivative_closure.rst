@@ -29,8 +29,20 @@ Run                                         Placed      Flow setup  Flow hold   
                                                                                  +9.6
 ==========================================  ==========  ==========  ===========  ==========  =========
 
-Runs 50 and 51 are commit 8130ffe, reverted in 500f962; run 53 is the flow
-of the release.
+Runs 50 and 51 are commit 8130ffe, reverted in 500f962.
+
+Run 53's layout went through a whole sign-off in a fresh clone (run 54), which
+failed one check: six scan outputs met a flip-flop with no buffer between
+(electrical, ``port_buffers``). Stitched after the final global placement,
+the chains reach ports that the flow had already buffered, and the stitch
+hands each ``scan_out`` port the net of its chain's last flip-flop. Run 55
+gives every scan port a buffer of its own beside its pin right after
+stitching (``SCAN_PORT_BUFFERS`` in ``flow/buyo_cfr_i2.mk``,
+``scan_buffer_ports`` in ``flow/scan.tcl``); it is the derivative of release
+1.1. Its flow reads +4.26 ps of setup and +9.47 ps of hold, no global-route
+overflow and no router violation; the hold ECO read -5.29 ps before it,
+changed 2,355 cells and routed 4,697 nets again. Its placement misses by
+57.3 ps, on the same peak comparison of detector 1.
 
 Flow check on ``scan_en``
 -------------------------
