@@ -18,7 +18,7 @@ export CORE_AREA = 2.160 2.160 239.760 149.310
 # iteration 1's at x = 11 um, its detector at x = 219 um), which missed by up
 # to 94 ps at placement.
 SCAN_STITCH_AFTER = global_place
-# The flow buffers the ports before that, so the scan ports get buffers of
+# The flow buffers the ports before that, so the scan outputs get buffers of
 # their own after stitching (run 54's sign-off found six scan outputs that
 # met a flip-flop directly).
 export SCAN_PORT_BUFFERS = 1

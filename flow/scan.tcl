@@ -172,12 +172,13 @@ proc scan_drive_port {block name net} {
   $bterm connect $net
 }
 
-# A buffer at each scan port, beside its pin. Where the chains are stitched
+# A buffer at each scan output, beside its pin. Where the chains are stitched
 # after the final global placement, the flow has buffered the ports before
-# the chains reached them, so each scan port would meet a flip-flop directly.
-# Each buffer takes the port's net on the inside and gets a net of its own to
-# the port.
-proc scan_buffer_ports {cell_name} {
+# the chains reached them, and the stitch hands each scan output the net of
+# its chain's last flip-flop. The buffer takes that net and drives a net of
+# its own to the port. The scan inputs keep the net named after the port,
+# which the repair after the tree buffers for hold.
+proc scan_buffer_outputs {cell_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell_name]
   if {$master eq "NULL"} {
@@ -185,7 +186,7 @@ proc scan_buffer_ports {cell_name} {
   }
   set core [$block getCoreArea]
   set count 0
-  foreach direction {in out} {
+  foreach direction {out} {
     for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
       set name "scan_${direction}\[$chain\]"
       set bterm [$block findBTerm $name]
@@ -197,13 +198,8 @@ proc scan_buffer_ports {cell_name} {
       set outside [odb::dbNet_create $block "scan_${direction}_port_$chain"]
       $bterm disconnect
       $bterm connect $outside
-      if {$direction eq "in"} {
-        [$buffer findITerm A] connect $outside
-        [$buffer findITerm Y] connect $inside
-      } else {
-        [$buffer findITerm A] connect $inside
-        [$buffer findITerm Y] connect $outside
-      }
+      [$buffer findITerm A] connect $inside
+      [$buffer findITerm Y] connect $outside
       # Beside the pin, inside the core; legalization finds the site.
       set box [$bterm getBBox]
       set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
@@ -213,5 +209,5 @@ proc scan_buffer_ports {cell_name} {
       incr count
     }
   }
-  utl::info FLW 902 "Scan: $count scan ports buffered with $cell_name."
+  utl::info FLW 902 "Scan: $count scan outputs buffered with $cell_name."
 }
