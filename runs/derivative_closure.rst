@@ -36,13 +36,18 @@ failed one check: six scan outputs met a flip-flop with no buffer between
 (electrical, ``port_buffers``). Stitched after the final global placement,
 the chains reach ports that the flow had already buffered, and the stitch
 hands each ``scan_out`` port the net of its chain's last flip-flop. Run 55
-gives every scan port a buffer of its own beside its pin right after
-stitching (``SCAN_PORT_BUFFERS`` in ``flow/buyo_cfr_i2.mk``,
-``scan_buffer_ports`` in ``flow/scan.tcl``); it is the derivative of release
-1.1. Its flow reads +4.26 ps of setup and +9.47 ps of hold, no global-route
-overflow and no router violation; the hold ECO read -5.29 ps before it,
-changed 2,355 cells and routed 4,697 nets again. Its placement misses by
-57.3 ps, on the same peak comparison of detector 1.
+gave every scan port a buffer of its own beside its pin right after
+stitching; its sign-off then failed the structure check on the scan inputs,
+because the net that stays on each input's buffer keeps the port's name, and
+the written netlist joins a net of a port's name to the port, so that net had
+two drivers and the buffer's input none. Run 56 buffers the scan outputs
+only (``SCAN_PORT_BUFFERS`` in ``flow/buyo_cfr_i2.mk``,
+``scan_buffer_outputs`` in ``flow/scan.tcl``); the scan inputs, as in run 54,
+get their buffers from hold repair. Run 56 is the derivative of release 1.1.
+Its flow reads +2.81 ps of setup and +9.85 ps of hold, one track of
+global-route overflow and no router violation; the hold ECO read -1.13 ps
+before it, changed 2,373 cells and routed 4,713 nets again. Its placement
+misses by 57.0 ps, on the same peak comparison of detector 1.
 
 Flow check on ``scan_en``
 -------------------------
