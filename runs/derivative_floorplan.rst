@@ -112,12 +112,15 @@ the tightest gcells lie at the lower edge of the pulse SRAM pairs, not over
 the register file.
 
 The congestion map after the tree (``make i2-congestion-picture``, which
-routes run 47's tree-stage DEF globally with OpenROAD's own router on the same
-layers and reserves, no overflow there) shows where the usage lies:
+routes the tree-stage DEF globally with OpenROAD's own router on the same
+layers and reserves, no overflow there) shows where the usage lies. The file
+now holds run 56's map, the release layout (derivative closure record); the
+figures below were read on run 47's, which looked alike in the fence and
+under the SRAMs:
 
 .. figure:: buyo_cfr_i2_congestion.png
 
-   Routing usage of run 47 after the tree, all layers.
+   Routing usage of run 56 after the tree, all layers.
 
 The register file's fence is plainly warmer than the lanes and the logic
 around it, and the SRAM channels and the band under the SRAMs are warmer
