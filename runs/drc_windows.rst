@@ -119,3 +119,53 @@ seed 5     80          23                       0           44,865         1,305
 read without a violation and 122 never read: 35 over the pulse SRAMs, 12 over
 the delay lines and 75 over logic. The sign-off draw's time is when the check
 ended within the whole run; the seeds' are of runs of their own.
+
+Derivative, release 1.1
+-----------------------
+
+The derivative's layout changed twice after run 47: run 53 (the closure's
+flow) and run 56, the release layout, which adds a buffer at each scan
+output and routes again (derivative closure record). Ten draws ran on run
+53's layout, three at a time with three threads each, beside the flow runs::
+
+    signoff run signoff/buyo_cfr_i2.toml --only drc --seed N -j 3 --out build/buyo_cfr_i2/signoff/drc_seedN
+
+Seeds 6 to 15 each read 80 windows with no violation (39,923 to 42,250
+stock markers, 1,417 to 1,590 s each), 333 of the 400 windows in all, 67
+never read.
+
+On run 56's layout, sign-off's own draw (run 56) and seeds 6 to 11 ran; seeds
+12 to 14 were stopped part-way, because the machine ran short of memory with
+the release runs beside them, and seed 15 did not start. Ten further draws on
+the final layout were asked for; six ran.
+
+=========  ==========  =======================  ==========  =============  ========
+Draw       Windows     New to the earlier ones  Violations  Stock markers  Time
+=========  ==========  =======================  ==========  =============  ========
+sign-off   80          80                       0           41,138         3,298 s
+seed 6     80          64                       0           41,300         1,777 s
+seed 7     80          50                       0           40,627         1,761 s
+seed 8     80          30                       0           42,312         1,735 s
+seed 9     80          28                       0           43,000         1,422 s
+seed 10    80          29                       0           39,977         1,377 s
+seed 11    80          16                       0           42,298         1,395 s
+=========  ==========  =======================  ==========  =============  ========
+
+``scripts/drc_windows.py --die 241.92 151.47`` over the seven::
+
+    drc windows: 297 of 400 read, 103 never read
+
+Never read, as (column, row) on the grid of 25 x 16 windows of 9.68 x 9.47
+um: 0,0 0,1 0,2 0,3 0,4 0,5 0,9 0,14 1,0 1,8 2,0 2,10 2,12 3,0 3,6 3,9 3,13
+4,1 4,6 5,1 5,2 5,12 6,0 6,13 6,15 7,2 7,11 7,12 7,13 7,14 7,15 8,2 8,12
+8,13 8,15 9,0 9,9 9,15 10,0 10,5 10,11 10,12 10,14 10,15 11,0 11,4 11,6
+11,11 11,12 11,13 11,14 11,15 12,0 12,4 12,15 13,0 13,4 13,6 13,12 13,13
+13,14 13,15 14,0 14,11 14,12 14,13 14,14 14,15 15,0 16,8 16,12 16,13 16,14
+16,15 17,1 17,10 17,11 17,12 17,13 17,14 18,5 18,8 18,13 19,4 19,8 19,9
+19,12 20,0 20,4 21,3 21,8 22,9 22,10 23,2 23,3 23,8 24,0 24,1 24,2 24,3 24,4
+24,5 24,12. Of these, 36 lie over the pulse SRAMs (rows 11 to 15, x 64 to
+178 um), 14 in the south row (the scan pins and the delay lines' edge), 13
+more in the west and east columns (the delay lines and the sample pins), and
+40 over logic. The draws on run 53's layout read many of the same places,
+but that layout differs from run 56's in its routes, so they are not counted
+for it.
