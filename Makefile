@@ -83,11 +83,11 @@ test-derivative:
 release-test: model-test check-cases bench bench-loop-demo bench-loop-count-demo xprop xprop-demo function checks \
   check-floorplan-demo exceptions exceptions-demo early equivalence check-abstract-demo
 
-# The derivative through detailed routing and its checks, and its views'
-# abstract check with its demo. Its equivalence check runs in i2-signoff
-# only, since it takes longer than the rest of CI.
+# The derivative through detailed routing and its checks, its views'
+# abstract check with its demo, and the equivalence check of its hand-off
+# netlist.
 derivative-test: bench bench-loop-demo bench-loop-count-demo xprop function checks exceptions early \
-  check-abstract-demo
+  check-abstract-demo equivalence
 
 # The whole sign-off, then the hand-off views from sign-off's own extraction
 # and their checks, which compare the views' timing with that run's. The
