@@ -22,18 +22,18 @@ buyo_cfr_i2,bench_iterations,2
 buyo_cfr_i2,bench_latency_periods,159
 buyo_cfr_i2,bench_loop_cycles,442
 buyo_cfr_i2,bench_sample_msps,491.52
-buyo_cfr_i2,cell_area_um2,18728.2
+buyo_cfr_i2,cell_area_um2,18724.1
 buyo_cfr_i2,core_area_um2,34962.8
 buyo_cfr_i2,die_area_um2,36643.6
 buyo_cfr_i2,excepted_endpoints,8
 buyo_cfr_i2,exceptions,5
-buyo_cfr_i2,hold_slack_ns,0.007026
+buyo_cfr_i2,hold_slack_ns,0.008749
 buyo_cfr_i2,latency_periods_per_iteration,79.5
 buyo_cfr_i2,latency_spread_periods,0
 buyo_cfr_i2,max_delays_ns,0.3
 buyo_cfr_i2,period_ns,0.709
-buyo_cfr_i2,power_mw,83.7363
-buyo_cfr_i2,setup_slack_ns,0.005361
+buyo_cfr_i2,power_mw,82.213
+buyo_cfr_i2,setup_slack_ns,0.007714
 buyo_cfr_i2,synth_cells,97108
 buyo_cfr_i2,timed_endpoints,110605
-buyo_cfr_i2,wire_length_um,805835
+buyo_cfr_i2,wire_length_um,716269
