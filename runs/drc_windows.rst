@@ -134,10 +134,11 @@ Seeds 6 to 15 each read 80 windows with no violation (39,923 to 42,250
 stock markers, 1,417 to 1,590 s each), 333 of the 400 windows in all, 67
 never read.
 
-On run 56's layout, sign-off's own draw (run 56) and seeds 6 to 11 ran; seeds
-12 to 14 were stopped part-way, because the machine ran short of memory with
-the release runs beside them, and seed 15 did not start. Ten further draws on
-the final layout were asked for; six ran.
+On run 56's layout, sign-off's own draw (run 56) and seeds 6 to 11 ran
+first. Seeds 12 to 14 were stopped part-way then, because the machine ran
+short of memory with the release runs beside them, and seed 15 did not start.
+Seeds 12 to 15 ran later on run 58's build, which has run 56's final DEF byte
+for byte, two at a time with three threads each beside its whole sign-off.
 
 =========  ==========  =======================  ==========  =============  ========
 Draw       Windows     New to the earlier ones  Violations  Stock markers  Time
@@ -149,9 +150,13 @@ seed 8     80          30                       0           42,312         1,735
 seed 9     80          28                       0           43,000         1,422 s
 seed 10    80          29                       0           39,977         1,377 s
 seed 11    80          16                       0           42,298         1,395 s
+seed 12    80          15                       0           41,244         1,248 s
+seed 13    80          10                       0           41,802         1,218 s
+seed 14    80          8                        0           41,192         1,282 s
+seed 15    80          8                        0           41,505         1,286 s
 =========  ==========  =======================  ==========  =============  ========
 
-``scripts/drc_windows.py --die 241.92 151.47`` over the seven::
+``scripts/drc_windows.py --die 241.92 151.47`` over the first seven::
 
     drc windows: 297 of 400 read, 103 never read
 
@@ -169,3 +174,21 @@ more in the west and east columns (the delay lines and the sample pins), and
 40 over logic. The draws on run 53's layout read many of the same places,
 but that layout differs from run 56's in its routes, so they are not counted
 for it.
+
+The window files of the first seven draws went with the machine they ran
+on, so seeds 12 to 15 were counted with run 58's own draw, which reads none
+of the 103 windows above, as run 56's did not::
+
+    drc windows: 252 of 400 read, 148 never read
+
+Their "new" column above counts against the 103. Over the twelve draws on the
+release layout (sign-off's and seeds 6 to 15), 338 of the 400 windows were
+read without a violation and 62 were never read: 0,0 0,1 0,2 0,3 0,4 2,0
+2,12 3,6 3,9 5,1 5,12 6,15 7,11 7,12 7,14 7,15 8,12 8,13 9,0 9,9 9,15 10,0
+10,11 10,12 10,14 10,15 11,0 11,11 11,13 11,14 11,15 12,0 12,15 13,0 13,12
+13,14 13,15 14,0 14,11 14,12 14,13 14,14 14,15 16,8 16,12 16,13 16,15 17,1
+17,10 17,13 17,14 19,4 19,8 19,9 19,12 20,0 21,3 24,0 24,1 24,2 24,3 24,12.
+Of these, 29 lie over the pulse SRAMs (rows 11 to 15, window centres at x 64
+to 178 um), 10 in the south row, 8 more in the west and east columns, and 15
+over logic.
+
