@@ -1,10 +1,10 @@
 Derivative closure: scan enable, placement before the tree, margins
 ====================================================================
 
-Runs 49 to 53 take the derivative ``buyo_cfr_i2`` from run 47's first pass to
+Runs 49 to 56 take the derivative ``buyo_cfr_i2`` from run 47's first pass to
 the layout that release 1.1 signs off. Each ran the whole flow from the
-floorplan (``make i2-final``, 7 threads, 6 to 9 minutes); run 53 is the
-layout of the release. Placed figures are from ``make i2-place-report``
+floorplan (``make i2-final``, 7 threads, 6 to 9 minutes); run 56 is the
+layout of the release, built again byte for byte in run 58. Placed figures are from ``make i2-place-report``
 (placement parasitics, ideal clocks, scan enable counted apart, since its
 tree is rebuilt with the clock tree); the flow's figures from its final
 report (``make i2-check-flow``); sign-off's from ``signoff run
@@ -12,22 +12,22 @@ signoff/buyo_cfr_i2.toml --only slack`` on the same build, each in its own
 ``--out``. Module places are the 10th, 50th and 90th percentiles of the
 cells' x and y, in um, on the placed database.
 
-==========================================  ==========  ==========  ===========  ==========  =========
-Run                                         Placed      Flow setup  Flow hold    Sign-off    Overflow
-                                            worst, ps   worst, ps   worst, ps    SS / FF     (global
-                                                                                 setup/hold  route)
-==========================================  ==========  ==========  ===========  ==========  =========
-47  first pass                              -110.3      -12.27      +6.34        +5.4 / +7.0 9
-49  chains stitched after the final         -56.9       -3.33       +4.89        not run     2
+==========================================  ==========  ==========  ===========  ============  =========
+Run                                         Placed      Flow setup  Flow hold    Sign-off      Overflow
+                                            worst, ps   worst, ps   worst, ps    SS / FF       (global
+                                                                                 setup/hold    route)
+==========================================  ==========  ==========  ===========  ============  =========
+47  first pass                              -110.3      -12.27      +6.34        +5.4 / +7.0   9
+49  chains stitched after the final         -56.9       -3.33       +4.89        not run       2
     placement; gate-branch enable buffers
     follow their gates after the tree
-50  49 with iteration fences at 50%         -44.0       -42.05      +5.04        not run     18
-51  49 with iteration fences at 65%         -36.5       -36.80      +4.65        not run     11
-52  49 with a large gate's enable buffer     -56.9       +3.31       -6.16        +13.2 /     3
-    halfway from the root                                                        -1.6
-53  52 with a hold ECO on the routed wires  -56.9       +3.24       +10.00       +14.5 /     3
-                                                                                 +9.6
-==========================================  ==========  ==========  ===========  ==========  =========
+50  49 with iteration fences at 50%         -44.0       -42.05      +5.04        not run       18
+51  49 with iteration fences at 65%         -36.5       -36.80      +4.65        not run       11
+52  49 with a large gate's enable buffer    -56.9       +3.31       -6.16        +13.2 / -1.6  3
+    halfway from the root
+53  52 with a hold ECO on the routed wires  -56.9       +3.24       +10.00       +14.5 / +9.6  3
+56  53 with a buffer at each scan output    -57.0       +2.81       +9.85        +7.7 / +8.7   1
+==========================================  ==========  ==========  ===========  ============  =========
 
 Runs 50 and 51 are commit 8130ffe, reverted in 500f962.
 
@@ -120,10 +120,10 @@ build, not in the run table before) misses by 96.0 ps, on iteration 1's lane
 Its chains are stitched after the first placement too; its layout is not
 changed in this work.
 
-Not met: the derivative's placement before the tree is 56.9 ps off, 8% of
-the period, against about 5% aimed at. The paths are iteration 1's peak
-comparison across the die; the repair after the tree meets them (sign-off
-+14.5 ps at SS).
+Not met: the derivative's placement before the tree is 56.9 ps off in run
+53 and 57.0 ps in run 56, 8% of the period, against about 5% aimed at. The
+paths are iteration 1's peak comparison across the die; the repair after the
+tree meets them (sign-off +14.5 ps at SS in run 53, +7.7 ps in run 56).
 
 Hold ECO on the routed wires
 ----------------------------
@@ -220,3 +220,40 @@ shift paths (SI pins) at +7.8 to +9.3 ps, which the flow repairs to a 10 ps
 margin on its own parasitics. After the ECO the worst ten are SI and
 register paths at +9.6 to +9.9 ps, the flow's margin less sign-off's lighter
 wires; the SRAM pin is no longer among them.
+
+Run 56, the release layout, setup at SS (sign-off +7.7, run 58)::
+
+          7.7     18       2.8  g_iter[1].u_iteration.u_detector.u_rsqrt.u_ysq_low[14]$_DFF_P_/QN -> g_iter[1].u_iteration.u_detector.u_rsqrt.t[16]$_DFF_P_/D
+          8.2     18       2.6  g_iter[0].u_iteration.u_detector.u_rsqrt.y0_h_part[3][0]$_DFF_P_/QN -> g_iter[0].u_iteration.u_detector.u_rsqrt.y0_h_pair[1][18]$_DFF_P_/D
+          9.5     18       3.1  g_iter[1].u_iteration.u_detector.coef_low_square[1][10]$_DFF_P_/QN -> g_iter[1].u_iteration.u_detector.coef_square[1][33]$_DFF_P_/D
+         10.5     17       1.8  g_iter[1].u_iteration.u_detector.u_rsqrt.y0_h_part[5][0]$_DFF_P_/QN -> g_iter[1].u_iteration.u_detector.u_rsqrt.y0_h_pair[2][19]$_DFF_P_/D
+         10.6     19       2.1  u_builder.part_high[7][0][0]$_DFF_P_/QN -> u_builder.group_high[0][2][24]$_DFF_P_/D
+         11.2     21       2.4  g_iter[0].u_iteration.u_detector.low_square[1][9]$_DFF_P_/QN -> g_iter[0].u_iteration.u_detector.square[1][28]$_DFF_P_/D
+         12.4     21       2.4  g_iter[0].u_iteration.u_detector.low_square[1][9]$_DFF_P_/QN -> g_iter[0].u_iteration.u_detector.square[1][29]$_DFF_P_/D
+         12.4     18       2.4  u_builder.group_high[0][1][4]$_DFF_P_/QN -> u_builder.sum_high[0][27]$_DFF_P_/D
+         12.5     20       4.7  g_iter[1].u_iteration.u_detector.u_rsqrt.y0_h_part[0][3]$_DFF_P_/QN -> g_iter[1].u_iteration.u_detector.u_rsqrt.y0_h_pair[0][21]$_DFF_P_/D
+         12.6     18       2.5  g_iter[0].u_iteration.u_detector.coef_cross[1][0]$_DFF_P_/QN -> g_iter[0].u_iteration.u_detector.coef_square[1][34]$_DFF_P_/D
+
+Run 56, hold at FF (sign-off +8.7, run 58)::
+
+          8.7      0       0.2  g_iter[0].u_iteration.g_lane[2].u_lane.qq_slice[1][18]$_DFF_P_/QN -> g_iter[0].u_iteration.g_lane[2].u_lane.qi[13]$_DFF_P_/SI
+          8.9      0       0.6  u_rf.g_bank[0].g_word[18].word[8]$_DFF_P_/QN -> u_rf.g_bank[1].g_word[47].word[6]$_DFF_P_/SI
+          8.9      0       1.0  u_rf.g_bank[0].g_word[17].word[12]$_DFF_P_/QN -> u_rf.g_bank[1].g_word[47].word[12]$_DFF_P_/SI
+          9.0      0       0.2  u_rf.g_bank[0].g_word[11].word[15]$_DFF_P_/QN -> u_rf.g_bank[0].g_word[10].word[6]$_DFF_P_/SI
+          9.1      0       0.3  g_iter[0].u_iteration.g_lane[2].u_lane.qq_slice[1][17]$_DFF_P_/QN -> g_iter[0].u_iteration.g_lane[2].u_lane.qi_slice[2][7]$_DFF_P_/SI
+          9.1      0       0.3  g_iter[0].u_iteration.g_lane[2].u_lane.qq_slice[2][18]$_DFF_P_/QN -> g_iter[0].u_iteration.g_lane[2].u_lane.qi_slice[0][15]$_DFF_P_/SI
+          9.3      1       0.1  u_rf.g_bank[0].g_word[27].word[18]$_DFF_P_/QN -> u_rf.g_bank[0].g_word[26].word[18]$_DFF_P_/SI
+          9.5      0       0.2  u_store.sram_wdata[15]$_DFF_P_/QN -> u_store.sram_tap[1]$_DFF_P_/SI
+          9.6      0       0.6  u_rf.g_bank[0].g_word[18].word[12]$_DFF_P_/QN -> u_rf.g_bank[1].g_word[46].word[12]$_DFF_P_/SI
+          9.7      0       0.8  u_rf.g_bank[0].g_word[34].word[16]$_DFF_P_/QN -> u_rf.g_bank[0].g_word[58].word[2]$_DFF_P_/SI
+
+The buffers at the scan outputs change the netlist that the final global
+placement reads, so run 56 is placed and routed afresh and its worst ten are
+other stages than run 53's. Its setup margin is +7.7 ps, against +14.5 ps in
+run 53 and +5.4 ps in run 47. The ten are stages of 17 to 21 cells in the
+detectors' squares and reciprocal square root and in the builder's sums, with
+1.8 to 4.7 ps of wire each, so their delay is in the logic and not in the
+placement or the tree. None of them showed a placement, tree or sizing cause
+to take out, and no change was made for them. Hold is +8.7 ps, on scan shift
+paths (SI pins) that the flow repairs to its 10 ps margin on its own
+parasitics, as in run 53.

@@ -50,6 +50,7 @@ Run   What changed                         Stage    WNS (ps)  TNS (ps)  Hold WNS
 35    run 33 from a clean checkout         final    +9.8      0         +4.3      26        0     16,775     signoff.rst
 36    release 1.0, clean checkout          final    +9.8      0         +4.3      26        0     16,775     release_1_0.rst
 48    release 1.0 after the derivative     final    +9.8      0         +4.3      26        0     16,775     release_1_0.rst
+57    release 1.0 in release 1.1           final    +9.8      0         +4.3      26        0     16,775     release_1_1.rst
 ====  ===================================  =======  ========  ========  ========  ========  ====  =========  ==============================
 
 Runs 1 and 2 had earlier RTL than runs 3 to 6, which share one copy of it.
@@ -80,6 +81,9 @@ Run 48 is release 1.0 at commit 5e12ba5, once the derivative's scripts had
 landed, built by ``make signoff`` in a fresh clone with an empty build folder:
 SIGNOFF PASS, its final DEF equal to run 36's byte for byte, and the figures
 it recorded equal to the committed ``runs/signoff.csv``.
+Run 57 is release 1.0's block in release 1.1, at commit 6b765eb, built the
+same way: SIGNOFF PASS, its final DEF equal to run 36's byte for byte, and
+the same figures.
 
 Two-iteration derivative
 ------------------------
@@ -92,30 +96,39 @@ and at global route is the flow's own, which the ``scan_en`` paths lead in
 every run (they are timed at the functional period only in the flow's
 constraints). Area is the design area after global route.
 
-====  ===================================  ========  ========  ========  ========  ========  ====  =========  ==============================
-Run   What changed                         Placed    Tree      Global    Final     Overflow  DRC   Area um2   Record
-                                                               route
-====  ===================================  ========  ========  ========  ========  ========  ====  =========  ==============================
-37    release 1.0's rules                  -392.0    -143.8    -43.3               13              22,190     derivative_floorplan.rst
-38    rows under the fence blocked, window -357.6                                                            derivative_floorplan.rst
-39    whole pocket blocked                 -96.9                                                             derivative_floorplan.rst
-40    input register in its lane fence     -155.3                                                            derivative_floorplan.rst
-41    lane fences inclusive                -147.4                                                            derivative_floorplan.rst
-42    top-level logic joins its fence      -172.7                                                            derivative_floorplan.rst
-43    allocators in the RF fence           -280.0                                                            derivative_floorplan.rst
-44    lane fences 20 um short of RF's top  -110.3    -116.3    -39.9               9               22,367     derivative_floorplan.rst
-45    run 44, deeper scan_en tree          -110.3    -165.8    -84.8                                         derivative_floorplan.rst
-46    run 44, stronger scan_en gate tree   -110.3    -182.2                                                  derivative_floorplan.rst
-47    run 44 to the end, signed off        -110.3    -116.3    -39.9     +5.4      9         0     22,367     derivative_first_pass.rst
-49    chains stitched after the final      -56.9                         -3.33     2         0               derivative_closure.rst
+====  ====================================  ========  ========  ========  ========  ========  ====  =========  ==============================
+Run   What changed                          Placed    Tree      Global    Final     Overflow  DRC   Area um2   Record
+                                                                route
+====  ====================================  ========  ========  ========  ========  ========  ====  =========  ==============================
+37    release 1.0's rules                   -392.0    -143.8    -43.3               13              22,190     derivative_floorplan.rst
+38    rows under the fence blocked,         -357.6                                                             derivative_floorplan.rst
+      window
+39    whole pocket blocked                  -96.9                                                              derivative_floorplan.rst
+40    input register in its lane fence      -155.3                                                             derivative_floorplan.rst
+41    lane fences inclusive                 -147.4                                                             derivative_floorplan.rst
+42    top-level logic joins its fence       -172.7                                                             derivative_floorplan.rst
+43    allocators in the RF fence            -280.0                                                             derivative_floorplan.rst
+44    lane fences 20 um short of RF's top   -110.3    -116.3    -39.9               9               22,367     derivative_floorplan.rst
+45    run 44, deeper scan_en tree           -110.3    -165.8    -84.8                                          derivative_floorplan.rst
+46    run 44, stronger scan_en gate tree    -110.3    -182.2                                                   derivative_floorplan.rst
+47    run 44 to the end, signed off         -110.3    -116.3    -39.9     +5.4      9         0     22,367     derivative_first_pass.rst
+49    chains stitched after the final       -56.9                         -3.33     2         0                derivative_closure.rst
       placement; enable buffers follow
       their gates after the tree
-50    49 with iteration fences, 50%        -44.0                         -42.05    18        0               derivative_closure.rst
-51    49 with iteration fences, 65%        -36.5                         -36.80    11        0               derivative_closure.rst
-52    49, large gate's enable buffer       -56.9                         +13.2     3         0               derivative_closure.rst
+50    49 with iteration fences, 50%         -44.0                         -42.05    18        0                derivative_closure.rst
+51    49 with iteration fences, 65%         -36.5                         -36.80    11        0                derivative_closure.rst
+52    49, large gate's enable buffer        -56.9                         +13.2     3         0                derivative_closure.rst
       halfway from the root
-53    52 with a hold ECO after routing     -56.9     -92.1     -18.9     +14.5     3         0     22,409     derivative_closure.rst
-====  ===================================  ========  ========  ========  ========  ========  ====  =========  ==============================
+53    52 with a hold ECO after routing      -56.9     -92.1     -18.9     +14.5     3         0     22,409     derivative_closure.rst
+54    run 53 from a fresh clone, whole      -56.9     -92.1     -18.9     +14.5     3         0     22,409     derivative_closure.rst
+      sign-off: six scan outputs without
+      a buffer
+55    53, every scan port buffered after                                  +4.26     0         0                derivative_closure.rst
+      stitching
+56    53, scan outputs buffered after       -57.0     -92.9     -5.5      +7.7      1         0     22,225     derivative_closure.rst
+      stitching
+58    run 56 from a fresh clone             -57.0     -92.9     -5.5      +7.7      1         0     22,225     release_1_1.rst
+====  ====================================  ========  ========  ========  ========  ========  ====  =========  ==============================
 
 Run 47's final slack is sign-off's at SS (functional mode); its hold at FF
 is +7.0 ps, and sign-off gave SIGNOFF PASS. The final slack of runs 49 to 51
@@ -123,7 +136,14 @@ is the flow's own (its final report, ``scan_en`` included); that of runs 52
 and 53 is sign-off's at SS from ``signoff run --only slack``, whose hold at FF
 read -1.6 ps (run 52) and +9.6 ps (run 53). The tree and global-route slack
 of runs 49 to 52 was not kept; each of them rebuilt the same build folder.
-Runs 50 and 51 are commit 8130ffe, reverted in 500f962. Run 53 is the
-derivative of release 1.1. Run 45 was stopped in detailed
+Runs 50 and 51 are commit 8130ffe, reverted in 500f962. Run 54 rebuilt run
+53 byte for byte in a fresh clone, and its whole sign-off failed on the scan
+outputs (electrical, ``port_buffers``). Run 55's final slack is the flow's
+own, and its earlier figures were not kept; its whole sign-off failed the
+structure check on the scan inputs. Run 56 is the derivative of release 1.1:
+its final slack is that of its whole sign-off (SIGNOFF PASS, hold +8.7 ps at
+FF), and its tree and global-route slack are the flow's own, read again in
+run 58. Run 58 rebuilt run 56 byte for byte from a fresh clone of 6b765eb and
+gave SIGNOFF PASS with the same figures. Run 45 was stopped in detailed
 routing and run 46 after the tree. Run 47 repeats run 44 exactly up to global
 route.
