@@ -135,10 +135,20 @@ compare points under the control rule undecided here, and the search for a
 relation between the registers ran out of its share at 1,686 s with 240
 register bits of the reference, some of them in ``u_builder``, finding no
 partner. Read by names alone, 73,387 of its 88,618 goals hold. The
-derivative's hand-off netlist is therefore not yet proved, and the item
-stands in ``signoff/pending``. Sign-off's own rtl check of run 47 proved the
-final netlist against the RTL but for 297 compare points, which rest on
-random cycles.
+derivative's hand-off netlist was therefore not proved, and the item stood
+in ``signoff/pending``. Sign-off's own rtl check of run 47 proved the final
+netlist against the RTL but for 297 compare points, which rest on random
+cycles.
+
+On the release layout the same check proves it. In run 58 (run 56's layout,
+rebuilt) ``make i2-equivalence`` proved the hand-off netlist equal to the RTL
+at two iterations in about a minute on 7 threads, with the job unchanged.
+Before that run, three sessions by hand on run 58's build with the same job
+on 4 threads each proved the synthesized netlist, the final netlist under
+the layout's module name and the same netlist renamed to ``buyo_cfr_i2``, in
+40 to 44 s each. Run 47's netlist is no longer on the machine, so why the
+check found no relation there was not looked into further. The row is gone
+from ``signoff/pending``, and CI now runs the derivative's check too.
 
 Times
 -----
@@ -153,7 +163,7 @@ Parasitics run (``-j 4``)                    491 s           805 s
 Views after it (abstract, models, GDS)       46 s            72 s
 Views timing, four sessions side by side     146 s           236 s
 Views timing demo                            128 s           165 s
-Equivalence check, 4 threads                 37 s, proved    28 min, no answer
+Equivalence check, 4 threads                 37 s, proved    28 min, no answer (run 47)
 ===========================================  ==============  ==============
 
 Most of the parasitics run is its timing of six modes and corners, one
@@ -163,14 +173,44 @@ derivative's abstract check with its demo (its parasitics run and views, an
 estimated 8 to 9 minutes on its share of 7 threads), but not the
 derivative's equivalence check.
 
+Release 1.1
+-----------
+
+Runs 57 and 58 built both blocks from fresh clones of 6b765eb with ``make
+signoff`` and ``make i2-signoff``, whose views and checks follow the whole
+sign-off. Against each run's own report, slack in ps:
+
+=====  ======  =====  ========  ========  ========  ========
+Mode   Corner  Check  Release   Run 57    Deriv.    Run 58
+                      views               views
+=====  ======  =====  ========  ========  ========  ========
+func   SS      setup  +9.83     +9.83     +7.71     +7.71
+func   SS      hold   +16.87    +16.87    +20.80    +20.80
+func   FF      setup  +184.91   +184.91   +172.85   +172.85
+func   FF      hold   +4.26     +4.25     +8.75     +8.75
+shift  SS      setup  +287.21   +287.21   +151.11   +151.11
+shift  SS      hold   +16.87    +16.87    +20.80    +20.80
+shift  FF      setup  +291.90   +291.90   +215.48   +215.48
+shift  FF      hold   +4.26     +4.25     +8.75     +8.75
+=====  ======  =====  ========  ========  ========  ========
+
+Every difference is under 0.01 ps (``views timing: PASS, 0 of 8 figures
+beyond 1 ps or missing`` on both). The demo on the layout tool's SPEF failed
+as it must on both blocks. Each block's abstract check and its demo, the
+eight hand-off constraint checks and their demo, the top-level read at SS
+and FF with its demo, and the equivalence check passed. The derivative's
+hand-off constraints count from ``u_builder.tap_triple[1][0][6]`` at SS
+(267.6 to 313.1 ps) and ``u_store.region_energy[0][0][3]`` at FF (164.7 to
+190.3 ps).
+
 Not checked
 -----------
 
-- No top-level session has read the derivative's views.
-- The derivative's hand-off netlist is not proved against the RTL (above).
 - The hand-off files count from the layout tool's choice of reference
   flip-flop, not sign-off's (above).
 - The timing models are the layout tool's, whose timer reads up to 0.8 ps
   less setup slack than sign-off's at SS on these files. Their arcs were not
   compared with sign-off's paths.
-- CI was not run with these changes, so its time with them is an estimate.
+- The views' models were read at a top only by ``make top-read``, on
+  estimated wires with ideal clocks at the neighbours (integration notes,
+  Top-level read).
