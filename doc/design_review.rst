@@ -139,8 +139,8 @@ D1     high      The plan's 96,571 cells predate the RTL     The count is measur
                  timing fixes. Scaled from release 1.0,      1.0's settings, before any layout: 97,108,  first synthesis; ``check-cells``
                  two iterations give 105,300 to 107,900,     so no setting changed. The project's count  on the derivative's netlist
                  2 to 4% under the 110,000 that a sign-off   flags more than 110,000, and the sign-off
-                 run fits, and the locked ceiling would not  run's patience is 5 from the measured size.
-                 flag more.
+                 run fits, and the locked ceiling would not  run's patience is 5 from the measured
+                 flag more.                                  size.
 D2     medium    Release 1.0's CI takes 10 to 13 minutes;    Both flows run in CI through detailed       CI's time at the first landing,
                  the derivative has about 1.5 times the      routing, side by side with 8 and 7 threads  17 min 17 s at 5e562f6, in the
                  cells, so both need about 25 to 34 minutes  of the 15 cores.                            derivative's first-pass record

@@ -5,7 +5,8 @@ Buyo-CFR is hardened flat as one block, ``buyo_cfr``, for one transmit path.
 The radio unit carries eight instances, one per path, each in the transmit
 path's row with the sample input on its west edge and the sample output on its
 east edge. This page gives what the top level needs beyond the interface
-specification.
+specification. The last section gives what differs for the two-iteration
+derivative, ``buyo_cfr_i2``.
 
 Outline and pins
 ----------------
@@ -82,7 +83,7 @@ hand-off constraints' clock arrivals are written with them loaded. ``make
 views-timing`` times the hand-off netlist with the views' SPEF under the
 sign-off constraints, in both modes at SS and FF, and fails unless every
 worst setup and hold slack lies within 1 ps of the figure of the last whole
-sign-off run. On release 1.0 (run 48) and on the derivative (run 47) all
+sign-off run. On release 1.0 (run 57) and on the derivative (run 58) all
 sixteen figures agree within 0.01 ps (run record on the hand-off views).
 
 The abstract check (part of ``make views``) fails unless the abstract, the
@@ -92,8 +93,7 @@ abstract comes near a reserved track. ``make check-abstract-demo`` shows it
 failing on a model with one pin's direction turned round. The equivalence
 check (``make equivalence``) proves the hand-off netlist equal to the RTL,
 with ``scan_en`` at 0. For the derivative it compares the netlist with the
-RTL built with ``CFR_ITERATIONS = 2``, and has given no answer yet within its
-budget.
+RTL built with ``CFR_ITERATIONS = 2``, and proves it too (run 58).
 
 The SRAMs have a typical-only Liberty view, which the constraints derate by
 10% either way at every corner. Every figure on this page that depends on
@@ -420,3 +420,205 @@ The test controller drives the chains as follows:
 In functional use ``scan_en`` must be held at 0. The scan-shift simulation of the final
 netlist (``make scan-sim``, run 36) shifted a pattern through every chain and
 returned it.
+
+Two-iteration derivative
+------------------------
+
+``buyo_cfr_i2`` is the same RTL built with ``CFR_ITERATIONS = 2``. Its two
+cancellation iterations run in series, so it has six lanes on all six read
+ports of the register file, two delay lines and ten SRAMs, on an outline of
+its own. The ports, their budgets, the hand-off constraints and the way a top
+uses the views are those of release 1.0 above. The views carry the cell name
+``buyo_cfr_i2`` (Views above). This section gives what differs.
+
+The layout described here is run 56, the derivative of release 1.1. Run 58
+built it again from a fresh clone with ``make i2-signoff``, with the same
+final DEF byte for byte, and its whole sign-off ended in SIGNOFF PASS. The
+figures below are run 58's.
+
+Outline and pins
+^^^^^^^^^^^^^^^^
+
+The block is a rectangle of 241.92 x 151.47 um (36,643.6 um2), with its
+origin at the lower-left corner. Each port group keeps its edge. The samples
+enter on the west edge 46 to 58 um above the south edge (``in_valid`` at 76
+um) and leave on the east edge 46 to 49 um above it (``out_valid`` at 79 um),
+so the sample buses of the row still cross the block straight. The packet
+channel takes the upper part of the west edge, 110 to 149 um up. The clock,
+reset and scan enable sit near the middle of the south edge, and the scan
+pins between the two delay lines. Signal pins are 24 nm wide and reach 84 nm
+into the block, as for release 1.0.
+
+Within its part of an edge, each pin is placed by the layout tool near its
+loads, so the bits of a bus are not in order along the edge. The abstract
+gives every bit's position. The table is written by ``scripts/pin_table.py``
+from the abstract of run 58, with positions counted as in the table of
+release 1.0.
+
+==================  =========  =====  =====  ==================
+Port                Direction  Edge   Layer  Position, um
+==================  =========  =====  =====  ==================
+in_q[15:0]          input      west   M4     46.380 to 49.452
+in_i[15:0]          input      west   M4     50.220 to 58.092
+in_valid            input      west   M4     75.660
+pkt_in_data[63:0]   input      west   M4     109.548 to 148.620
+pkt_out_data[63:0]  output     west   M4     125.292 to 149.292
+pkt_out_valid       output     west   M4     139.020
+pkt_out_last        output     west   M4     139.212
+pkt_in_ready        output     west   M4     145.548
+pkt_in_last         input      west   M4     147.180
+pkt_in_valid        input      west   M4     147.276
+pkt_out_ready       input      west   M4     149.388
+out_i[15:0]         output     east   M4     46.188 to 47.628
+out_q[15:0]         output     east   M4     47.724 to 49.164
+out_valid           output     east   M4     78.828
+scan_in[15:0]       input      south  M5     12.588 to 229.356
+scan_out[15:0]      output     south  M5     30.444 to 38.028
+clk                 input      south  M5     117.996
+scan_en             input      south  M5     125.772
+rst_n               input      south  M5     125.868
+==================  =========  =====  =====  ==================
+
+Power grid and static drop
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grid follows the rules of release 1.0. The power pins are 22 VDD and 22
+VSS straps on M9, 1.6 um wide, each net's at a 10.8 um pitch, with VSS and
+VDD alternating every 5.4 um. The first VSS strap is centred 7.16 um from the
+west edge and the first VDD strap 12.56 um from it. Every strap runs from
+2.151 to 149.319 um, the full height of the core (abstract of run 58).
+
+Fed at its M9 pins, the block drops 9.7 mV (1.39%) on VDD and 9.9 mV (1.42%)
+on VSS at TT with the workload's activity (run 58, estimate for the same
+reason as for release 1.0). That leaves 11.1 mV (1.58%) of the 21 mV for the
+top's grid to each instance, 4.1 mV less than release 1.0 leaves.
+
+Clock and reset
+^^^^^^^^^^^^^^^
+
+The tree is built as for release 1.0, from the ``clk`` port on the south edge
+with the ten SRAMs on the same tree. Its insertion delay is longer:
+
+======  ========================  =============================
+Corner  Mean arrival at the       Arrival at the reference
+        registers, ps (run 58)    flip-flop, early to late, ps
+======  ========================  =============================
+SS      290                       267.6 to 313.1
+TT      218
+FF      177                       164.7 to 190.3
+======  ========================  =============================
+
+The reference flip-flop is ``u_builder.tap_triple[1][0][6]`` at SS and
+``u_store.region_energy[0][0][3]`` at FF (headers of the hand-off
+constraints). The skew over every register is 35.5 ps at TT, and the clock
+pins' slew is at most 29.7 ps at TT (run 58). The 234 port registers of the
+functional mode lie within 12.4 ps of the mean arrival at SS and within 7.7
+ps at TT and FF. In shift, where every scan flip-flop counts as a port
+register, they lie within 19.9 ps of it. The top balances the block as for
+release 1.0, with these arrivals.
+
+The reset is the same as release 1.0's (Clock and reset above), with the same
+synchronizer, the same 300 ps bound on ``rst_n`` and the same edges at the
+ports. The derivative's bench checks those edges in its ``reset_mid`` run.
+
+Power
+^^^^^
+
+At TT, with the activity of the sustained workload, the block takes 82.2 mW
+(run 58), of which the ten SRAMs take 37.1 mW and leakage 1.6 mW. As for
+release 1.0, the SRAMs' figure is their Liberty power plus 3 mW each, so it
+and the total are estimates. Glitches are not counted, because the activity
+comes from a simulation without cell delays. Eight instances take about 658
+mW.
+
+Scan
+^^^^
+
+Every flip-flop except the four of the reset synchronizer is a scan
+flip-flop, 21,811 in all. They are stitched by location after the final
+global placement into 16 chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 2 hold 1,364 flip-flops and chains 3 to 15 hold 1,363. Since
+every stage inverts, a chain of 1,364 returns its data as shifted in and a
+chain of 1,363 returns it inverted. The test controller drives the chains as
+for release 1.0, but shifts for 1,364 cycles.
+
+On the south edge, ``scan_in[3:0]`` and ``scan_in[15:10]`` sit at its west end
+(12.6 to 13.5 um), ``scan_in[9:4]`` at its east end (228.9 to 229.4 um), and
+all sixteen ``scan_out`` pins between 30.4 and 38.0 um.
+
+In functional use ``scan_en`` must be held at 0. The functional constraints,
+sign-off's equivalence checks and the Liberty models all take it at 0, so the
+models have no arc on it. The scan-shift simulation of run 58's final netlist
+shifted a pattern through every chain and returned it.
+
+Top-level read
+^^^^^^^^^^^^^^
+
+``make i2-top-read`` reads the derivative's views as ``make top-read`` does
+for release 1.0 (Top-level read above), in a die of 262.656 x 173.070 um with
+the block at (10.368, 10.800) um. On run 58's views every port group met its
+budget and the boundary in both modes at SS and FF. Slack and use are in ps,
+at SS and at FF, in the functional mode:
+
+==============  =====  ===============  ======  ============  =============  ============
+Ports           Edge   Neighbour        Budget  Top's use     Setup slack    Hold slack
+==============  =====  ===============  ======  ============  =============  ============
+``in_*``        west   upconverter      290     123.1, 55.3   358.6, 521.9   144.2, 63.1
+``out_*``       east   predistortion    320     26.6, 14.5    456.0, 575.0   30.6, 9.3
+``pkt_*`` in    west   packet router    390     116.8, 52.4   347.1, 518.5   137.7, 61.2
+``pkt_*`` out   west   packet router    390     26.5, 15.5    467.7, 569.5   26.0, 10.3
+``scan_*`` in   south  test controller  290     216.4, 98.5   288.9, 462.0   122.4, 54.9
+``scan_*`` out  south  test controller  320     25.7, 14.9    353.1, 498.8   47.1, 15.9
+==============  =====  ===============  ======  ============  =============  ============
+
+The thinnest figure is the hold slack at FF into predistortion's registers
+on ``out_*`` (9.3 ps), where release 1.0's was on ``scan_out``. The scan
+inputs take the largest share of their budget, because ``scan_in[12]``
+presents 26.2 fF at SS (SS model), so its register takes 180.6 ps to drive it.
+Read unchanged on the model, the hand-off files give at least 57.5 ps of
+setup and 45.7 ps of hold slack at SS, and 173.4 and 18.0 ps at FF.
+``make i2-top-read-demo`` fails on the slowed ``out_valid`` alone, as on
+release 1.0 (``out_*`` setup -68.9 ps).
+
+Differences from release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every port keeps its edge, but the outline and the pins' positions are the
+derivative's own (Outline and pins of this section).
+
+The derivative's flow has three steps of its own (specification,
+Two-iteration derivative). The chains are stitched after the final global
+placement, the scan enable's buffers follow the clock gates after the tree,
+and a hold ECO runs on the routed wires. None of them changes the interface,
+but the order of the flip-flops in the chains is the derivative's own.
+
+The loop is at most ``450 + g`` cycles for an input gap ``g`` across a swap
+(specification, Loop), so the derivative meets the 640-cycle bound for gaps
+of up to 190 cycles, against 427 for release 1.0. The latency is fixed at 159
+sample periods, 79.5 an iteration.
+
+The equivalence check proves the hand-off netlist equal to the RTL at two
+iterations (run 58), as it does for release 1.0.
+
+=============================  ========================  ======================
+Figure                         Release 1.0 (run 57)      Derivative (run 58)
+=============================  ========================  ======================
+Iterations                     1                         2
+Outline, um                    211.41 x 132.30           241.92 x 151.47
+Lanes and read ports used      3                         6
+SRAMs                          9 (8 pulse, 1 delay       10 (8 pulse, 2 delay
+                               line)                     lines)
+Cells, synthesized and placed  68,453 and 81,358         97,108 and 117,997
+Latency                        80 periods                159 periods
+Loop, workload and worst run   216 and 460 cycles        442 and 618 cycles
+Clock arrival, SS, TT, FF      263, 194, 156 ps          290, 218, 177 ps
+Power at TT, workload          64.9 mW (estimate)        82.2 mW (estimate)
+Static drop, worst rail        5.8 mV, 0.83%             9.9 mV, 1.42%
+Power pins on M9               19 VDD, 19 VSS            22 VDD, 22 VSS
+Scan chains                    16 of 1,068 to 1,069      16 of 1,363 to 1,364
+Views                          ``buyo_cfr``              ``buyo_cfr_i2``
+Hand-off netlist against RTL   proved                    proved
+=============================  ========================  ======================
+
+The worst loop of each block is in its ``close_169`` run, whose input gap
+lies across a swap.
