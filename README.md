@@ -5,27 +5,54 @@ path. Samples whose magnitude exceeds a threshold and is a local maximum get a
 cancellation pulse, scaled by their excess, subtracted around them. The pulse
 is a weighted sum of up to eight per-carrier pulses, and the weights adapt per
 interval so that each carrier takes the distortion its EVM target allows. The
-block is hardened flat in ASAP7 at 1.41 GHz: one cancellation iteration
-(`ITERATIONS = 1`, set by the first synthesis count; the derivative
-`buyo_cfr_i2` below builds two with the define `CFR_ITERATIONS`), nine 256x32 SRAMs, a
-6-read 1-write register file of which this size uses three read ports, and an
-adaptive pulse builder.
+block is hardened flat in ASAP7 at 1.41 GHz, with a 6-read 1-write register
+file and an adaptive pulse builder, in two builds of the same RTL:
 
-<img src="runs/routed.png" alt="Routed layout" width="420">
+- `buyo_cfr`, release 1.0's block: one cancellation iteration
+  (`ITERATIONS = 1`, set by the first synthesis count), nine 256x32 SRAMs,
+  three of the register file's read ports.
+- `buyo_cfr_i2`, the planned design: two iterations (the define
+  `CFR_ITERATIONS = 2`, design file `designs/buyo_cfr_i2.json`), ten SRAMs,
+  all six read ports and six lanes. `make i2-TARGET` builds any target for
+  it in `build/buyo_cfr_i2`.
 
-**Release 1.0 is signed off.** It is commit 1473ea0. A fresh clone of that commit
-with an empty build folder ran `make signoff` to SIGNOFF PASS (run 36), and
-`signoff run signoff/buyo_cfr.toml --release` on the same build also ended in
-SIGNOFF PASS with nothing open, and CI (`.ci/run`) passed on a clean clone
-of 6a53c0c with an empty HOME in 13 minutes. Later commits add the
-two-iteration derivative below, sharing release 1.0's scripts. A fresh clone
-of 5e12ba5 rebuilt release 1.0 with the same final DEF byte for byte and
-passed `make signoff` and `--release` again (run 48). The release record is
-[runs/release_1_0.rst](runs/release_1_0.rst).
-`make views` builds the hand-off views (GDS, LEF, Liberty at SS and FF,
-netlist, SPEF from sign-off's own extraction, and constraints by mode and
-corner) into `build/flow/views/`, and `make views-timing` holds their timing
-to the last whole sign-off run's within 1 ps;
+<img src="runs/routed.png" alt="Routed layout of buyo_cfr" width="380"> <img src="runs/buyo_cfr_i2_placed_modules.png" alt="buyo_cfr_i2, placed by module" width="420">
+
+## Release 1.1
+
+**Release 1.1 signs off both blocks.** Its layouts and checks are those of
+commit 6b765eb. The later commits of the release add the derivative's
+equivalence check to CI, clear `signoff/pending` and add records and
+documents, none of which a layout or a sign-off run reads. From fresh clones
+of 6b765eb, each beside the locked limits with an empty build folder:
+
+- `make signoff` rebuilt release 1.0's block with run 36's final DEF byte
+  for byte and ended in SIGNOFF PASS, with every project check after it
+  passing, the equivalence check of the hand-off netlist included (run 57).
+- `make i2-signoff` rebuilt the derivative with run 56's final DEF byte for
+  byte and ended in SIGNOFF PASS, with the outline goal met (36,643.6 of
+  36,644 um2) and every project check after it passing (run 58). Its
+  hand-off netlist is now proved equal to the RTL at two iterations.
+- `signoff run signoff/buyo_cfr.toml --release` and
+  `signoff run signoff/buyo_cfr_i2.toml --release` on those builds both
+  ended in SIGNOFF PASS (29 checks, the record check included) with nothing
+  open.
+- CI (`.ci/run`, which runs `make test`) passed with an empty HOME on a
+  clean clone of 6b765eb in 22 minutes 37 seconds, and on one of 07a936b,
+  whose CI adds the derivative's equivalence check, in 24 minutes 7 seconds,
+  each with a whole sign-off run on the same machine.
+
+`signoff/pending` holds no row. Release 1.0's block is the one iteration
+that the first synthesis count set; the derivative `buyo_cfr_i2` is the
+planned design at two iterations.
+
+The release record is [runs/release_1_1.rst](runs/release_1_1.rst); release
+1.0's is [runs/release_1_0.rst](runs/release_1_0.rst). `make views` and
+`make i2-views` build each block's hand-off views (GDS, LEF, Liberty at SS
+and FF, netlist, SPEF from sign-off's own extraction, and constraints by mode
+and corner) into `build/flow/views/` and `build/buyo_cfr_i2/flow/views/`;
+`make views-timing` holds their timing to the last whole sign-off run's within
+1 ps, and `make top-read` reads them at a small top.
 [doc/integration.rst](doc/integration.rst) says how a top uses them.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
@@ -34,160 +61,167 @@ findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures are from run 36 (`make signoff` on a fresh clone of 1473ea0), from
-sign-off and from the project's own checks in the same run. Figures marked
+Release 1.0's figures are from run 57 (`make signoff` on a fresh clone of
+6b765eb, the same layout as run 36 and the same figures), the derivative's
+from run 58 (`make i2-signoff` on a fresh clone of 6b765eb, the same layout
+as run 56), from sign-off and from the project's own checks in the same run.
+Both blocks have the same limits but for the outline. Figures marked
 (estimate) rest on the SRAMs' typical-only Liberty view.
 
-| Target | Limit | Measured | Where |
+| Target | Limit | Release 1.0, run 57 | Derivative, run 58 |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 709 ps | setup +9.8 ps (func), +287.2 ps (shift) | sign-off slack |
-| Hold at SS and FF, both modes | >= 0 | +4.3 ps at FF (an SRAM write-data path, estimate), +16.9 ps at SS | sign-off slack |
-| Throughput | 491.52 Msps | 491.52 Msps (`sample_msps`) | bench, workload run |
-| Adaptation loop | <= 640 cycles | 216 at the sustained cadence, 460 worst (input gap across a swap) | bench, `loop_cycles` |
-| Latency an iteration, same every run | <= 150 periods, spread 0 | 80, spread 0 | bench, `latency_periods`, `iterations` = 1 |
-| Die area (frozen outline) | <= 27,970 um2 | 27,969.5 um2 | sign-off goals |
-| Static IR drop a rail | <= 3% | 0.83% (5.8 mV, estimate) | sign-off ir |
-| Power at TT, workload | (none) | 64.9 mW, SRAMs 31.3 mW (estimate) | sign-off power |
-| SLVT share | <= 25% | 7.4% of final cells | `make check-slvt` |
-| Starting utilization, outline | 58%, 1.6:1 east-west | 58.0%, 211.41 x 132.30 um (1.598:1) | `make check-floorplan` |
-| Register-file region | < 1/3 of core | 14.8% | `make check-floorplan` |
-| Lanes beside the register file | half of each lane within 41.5 um | 99 to 100% placed (98 to 100% routed), medians 19.5 to 22.2 um | `make check-floorplan` |
-| Pin edges, reserved M7 tracks, M2 to M7 | as specified | pass, placed and routed | `make checks` |
-| Port registers to mean clock arrival | <= 30 ps | 19.5 ps | sign-off clocks |
-| Scan | 16 chains, equal length | 16 chains of 1,068 to 1,069, every pattern returned | `make check-floorplan`, `make scan-sim` |
-| Size | about 80,000 cells | 68,453 synthesized, 81,358 placed | sign-off size, placement |
-| DRC, LVS, router | clean | 0 in 262 of 308 windows over thirteen draws; pass; 0 | sign-off, [runs/drc_windows.rst](runs/drc_windows.rst) |
-| Coverage, mutants | 90%; 26/30, 14/20 | 100%; 29/30, 18/20 | sign-off |
+| Iterations, SRAMs, read ports used | (none) | 1, 9, 3 | 2, 10, 6 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 709 ps | setup +9.8 ps (func), +287.2 ps (shift) | setup +7.7 ps (func), +151.1 ps (shift, the reset's recovery) |
+| Setup at TT and FF, func | >= 0 | +151.7, +184.9 ps | +134.3, +172.8 ps |
+| Hold at SS, TT and FF, both modes | >= 0 | +16.9, +12.3, +4.3 ps (FF: an SRAM write-data path, estimate) | +20.8, +14.8, +8.7 ps |
+| Throughput | 491.52 Msps | 491.52 Msps (`sample_msps`) | 491.52 Msps |
+| Adaptation loop | <= 640 cycles | 216 at the sustained cadence, 460 worst (input gap across a swap) | 442 at the sustained cadence, 618 worst |
+| Latency an iteration, same every run | <= 150 periods, spread 0 | 80, spread 0 (`iterations` = 1) | 79.5 (159 in all), spread 0 (`iterations` = 2) |
+| Die area (frozen outline) | <= 27,970 um2 and <= 36,644 um2 | 27,969.5 um2 (211.41 x 132.30 um) | 36,643.6 um2 (241.92 x 151.47 um) |
+| Static IR drop a rail | <= 3% | 0.83% (5.8 mV, estimate) | 1.42% (9.9 mV, estimate) |
+| Power at TT, workload | (none) | 64.9 mW, SRAMs 31.3 mW (estimate) | 82.2 mW, SRAMs 37.1 mW (estimate) |
+| SLVT share | <= 25% | 7.4% of final cells | 7.1% of final cells, 9.4% placed |
+| Starting utilization, outline | 58%, 1.6:1 east-west | 58.0%, 1.598:1 | 58.0%, 1.597:1 |
+| Register-file region | < 1/3 of core | 14.8% | 15.7% |
+| Port registers to mean clock arrival | <= 30 ps | 19.5 ps | 19.9 ps |
+| Clock skew, slew | (none), <= 60 ps | 35.4 ps, 32.1 ps | 35.5 ps, 29.7 ps |
+| Scan | 16 chains, equal length | 16 of 1,068 to 1,069, every pattern returned | 16 of 1,363 to 1,364, every pattern returned |
+| Size | about 80,000 cells | 68,453 synthesized, 81,358 placed | 97,108 synthesized, 117,997 placed |
+| DRC, LVS, router | clean | 0 in 265 of 308 windows over twelve draws; pass; 0 | 0 in 338 of 400 windows over twelve draws; pass; 0 |
+| Coverage, mutants | 90%; 26/30, 14/20 | 100%; 29/30, 18/20 | 100%; 29/30, 18/20 |
+| Hand-off netlist against RTL | proved | proved (equivalence check) | proved (equivalence check) |
 
 ## Acceptance
 
-The statement of work accepts the block on three results.
+The statement of work accepts the block on three results. Each is given for
+both blocks.
 
 **The read ports close in one cycle with no timing exception.** On the
-routed block at SS, with the parasitics that sign-off extracted in run 36,
-the worst register-file read path (from a word or select register through the
-read port into a lane) has +82.6 ps of slack, and the worst path into the
-read ports' select registers +110.8 ps (`make rf-read-paths`, part of
-`make signoff`). That session uses the layout tool's timer, which reads +9.1
-ps for the whole block where sign-off reads +9.8 ps. The constraints hold no false or multicycle path: the only
-exceptions are the bound on the asynchronous reset, a maximum delay and a hold
-false path from `rst_n` in each mode (`make exceptions`, which fails on any
-other, as `make exceptions-demo` shows).
+routed block at SS, with the parasitics that sign-off extracted in the same
+run, the worst register-file read path (from a word or select register
+through the read port into a lane) and the worst path into the read ports'
+select registers have this slack (`make rf-read-paths`, part of
+`make signoff` and `make i2-signoff`):
+
+| Block | Read ports | Read data, worst port | Read address | Whole block, same session |
+|---|---|---|---|---|
+| Release 1.0, run 57 | 0 to 2 | +82.6 ps (port 2) | +110.8 ps | +9.1 ps (sign-off +9.8) |
+| Derivative, run 58 | 0 to 5 | +56.6 ps (port 4; ports 0 to 5 at +70.4, +73.9, +70.0, +68.5, +56.6, +79.2) | +65.8 ps | +7.2 ps (sign-off +7.7) |
+
+That session uses the layout tool's timer, which reads the whole block 0.5
+to 0.7 ps below sign-off. The constraints of both blocks hold no false or
+multicycle path: the only exceptions are the bound on the asynchronous reset,
+a maximum delay and a hold false path from `rst_n` in each mode
+(`make exceptions`, which fails on any other, as `make exceptions-demo`
+shows).
 
 **The register file and its port logic lie beside the lanes in a region under
-a third of the core.** The register-file fence covers 14.8% of the core, with
-every register-file cell inside it, and each lane has 99 to 100% of its cells
-within 41.5 um of the fence at placement, and 98 to 100% after routing
-(`make check-floorplan`, run 36).
-[runs/placed_modules.png](runs/placed_modules.png) marks the fences, the read
-ports and the three lanes on the placed layout.
+a third of the core.** Every register-file cell is inside the register-file
+fence, and each lane has at least half of its cells within reach of the
+fence (`make check-floorplan`, on the placed and on the routed database):
+
+| Block | Fence share of the core | Lanes | Cells within reach of the fence |
+|---|---|---|---|
+| Release 1.0, run 57 | 14.8% | 3 | 99 to 100% within 41.5 um placed, 98 to 100% routed |
+| Derivative, run 58 | 15.7% | 6 | 71 to 91% within 32.4 um placed and within 32.3 um routed (medians 15.9 to 24.7 um) |
+
+The reach is the depth that three lanes take at the placement density along
+the fence's side. That side is 84.8 um long on the derivative against 65.6 um
+on release 1.0, so the reach is shorter.
+[runs/placed_modules.png](runs/placed_modules.png) and
+[runs/buyo_cfr_i2_placed_modules.png](runs/buyo_cfr_i2_placed_modules.png)
+mark the fences, the read ports and the lanes, each with its iteration and
+read port, on the placed layouts.
 
 **Each weight change takes effect within the loop bound under the sustained
 workload.** The testbench checks every weight change against 640 cycles as it
 happens and fails on the first that misses. In sign-off's bench run of the
-workload (run 36) it printed `LOOP 9 weight changes checked as they
-happened, worst 216 cycles, bound 640`; over the twelve runs the worst change
-took 460 cycles (`close_169`). `make bench-loop-demo` shows the check failing
-at a bound of 200 cycles.
+workload it printed, for release 1.0 (run 57) and the derivative (run 58):
+
+    LOOP 9 weight changes checked as they happened, worst 216 cycles, bound 640
+    LOOP 9 weight changes checked as they happened, worst 442 cycles, bound 640
+
+Over the twelve runs the worst change took 460 and 618 cycles (`close_169`,
+whose input gap lies across a swap). At two iterations the loop is at most
+`450 + g` cycles for an input gap `g` across a swap, so the bound holds for
+gaps up to 190 cycles, and at the sustained cadence (`gap_worst`, in
+`make i2-bench`) it is 453 cycles (specification, Timing constants, Loop).
+`make bench-loop-demo` shows the check failing at a bound of 200 cycles.
 
 ## Two-iteration derivative
 
-`buyo_cfr_i2` is the planned design: the same RTL built with
-`CFR_ITERATIONS = 2` (design file `designs/buyo_cfr_i2.json`, sign-off
-configuration `signoff/buyo_cfr_i2.toml`), with ten SRAMs, all six read ports
-and six lanes. `make i2-TARGET` builds any target for it in
-`build/buyo_cfr_i2`. **It is not signed off for release.** Its first full
-pass (run 47) ended in SIGNOFF PASS, but its outline is not yet a goal of
-its locked limits. Its hand-off views (`make i2-views`) carry the cell name
-`buyo_cfr_i2`, and their setup and hold slack equal run 47's within 0.01 ps
-(`make i2-views-timing`, [runs/handoff_views.rst](runs/handoff_views.rst)).
-The equivalence check of their netlist against the RTL at two iterations
-(`make i2-equivalence`) ends without an answer within its 40-minute budget,
-so that netlist is not yet proved (listed in `signoff/pending`).
-
-<img src="runs/buyo_cfr_i2_placed_modules.png" alt="Derivative, placed by module" width="420">
-
-| Figure | Run 47 |
-|---|---|
-| Cells | 97,108 synthesized ([runs/derivative_synthesis.rst](runs/derivative_synthesis.rst)), 116,774 placed |
-| Outline | 241.92 x 151.47 um die, 36,643.6 um2; core 237.60 x 147.15 um at 58% |
-| Setup at SS | +5.4 ps (func); +6.56 ns in shift, with the reset's recovery at +100.4 ps |
-| Hold | +7.0 ps at FF (an SRAM write-data pin, estimate), +18.7 ps at SS |
-| Read ports at SS, routed | +47.1 to +86.7 ps; read address +72.0 ps (`make i2-rf-read-paths`) |
-| Combiner 1 into iteration 2, then into detector 2 | +388.8 ps, +27.6 ps |
-| Clock | skew 30.0 ps, port skew 16.6 ps, slew 28.4 ps |
-| Power, drop | 83.7 mW at TT (SRAMs 37.1, estimate); 1.35% |
-| Global route, DRC, LVS | 9 tracks of overflow; 0 in 278 of 400 windows over six draws, router 0; pass |
-| Bench | 491.52 Msps, 79.5 periods an iteration, loop 442 (618 worst), coverage 100%, mutants 29/30 and 18/20 |
-| Project's checks | floorplan and six lanes, scan (16 chains of 1,363 to 1,364, shift simulated), clock, SLVT 9.9%, cell count, exceptions, reset check: pass; flow setup on `scan_en` open (below) |
-
-CI runs both blocks side by side and passed on a fresh clone of 5e562f6,
-with an empty HOME, in 17 minutes 17 seconds.
-
-The floorplan adds four rules where lanes stand on both sides of the register
-file ([runs/derivative_floorplan.rst](runs/derivative_floorplan.rst), runs 37
-to 47, with the congestion map), and the design review's fourth group
-covers the plan. The first pass, its paths and what it leaves open are in
-[runs/derivative_first_pass.rst](runs/derivative_first_pass.rst).
+The derivative's outline was frozen from its first synthesis and is a goal of
+its locked limits (die area at most 36,644 um2). Its floorplan adds four rules
+where lanes stand on both sides of the register file
+([runs/derivative_floorplan.rst](runs/derivative_floorplan.rst), runs 37 to
+47, with the congestion map), and its flow three steps of its own: scan chains
+stitched after the final global placement (with a buffer at each scan
+output), scan-enable buffers that follow the clock gates that the tree moves,
+and a hold ECO on the routed wires
+([runs/derivative_closure.rst](runs/derivative_closure.rst), runs 49 to 56,
+with the worst ten endpoints before and after). Release 1.0's layout does not
+move: each step is set in `flow/buyo_cfr_i2.mk` alone. The first pass is in
+[runs/derivative_first_pass.rst](runs/derivative_first_pass.rst), the loop at
+two iterations in [runs/loop_cases.rst](runs/loop_cases.rst) and the views in
+[runs/handoff_views.rst](runs/handoff_views.rst).
 
 ## Open and estimated
 
+- The derivative's placement before the clock tree misses by 57.0 ps
+  (8% of the period, against about 5% aimed at), on detector 1's peak
+  comparison, which the placer splits across the die; the repair after the
+  tree meets it. Fences that keep each iteration's logic beside its lanes took
+  the placement within 5% but cost 37 to 42 ps after the tree, and were not
+  kept ([runs/derivative_closure.rst](runs/derivative_closure.rst)). Release
+  1.0's placement misses by 96.0 ps (iteration 1's lane 0 into the combiner).
 - The SRAMs have a typical-only Liberty view, derated by 10% either way, so
   their paths, the power and the static drop are estimates.
-- Sign-off's DRC deck reads 62 of the die's 308 windows a run. Thirteen draws
-  on the final layout read 262 of them without a marker, and 46 were never
-  read, 33 of them over the pulse SRAMs
+- Sign-off's DRC deck reads a share of the die's windows a run (62 of 308 on
+  release 1.0, 80 of 400 on the derivative). Twelve draws on each final
+  layout found no violation. On release 1.0 they read 265 windows and left
+  43 unread, 28 of them over and between the pulse SRAMs; on the derivative
+  they read 338 and left 62 unread, 29 of them over the pulse SRAMs
   ([runs/drc_windows.rst](runs/drc_windows.rst)).
-- Three mutants survive within the bars, each unobservable at the ports: a
-  reset of a register that reloads every cycle (`u_adapter.select_square`), a
-  stray store strobe of output queue entry 12, which the queue never reaches
-  with a word waiting, since it holds at most 30 of its 32 entries (interface
-  specification, Packet input; [runs/queue_fill.rst](runs/queue_fill.rst)),
-  and an extra clock edge to an idle SRAM (`ce | rst` inverted). The queue
-  bound is argued and simulated, not proved formally.
-- Release 1.0 is built at one iteration, set by the first synthesis count
-  ([runs/first_synthesis.rst](runs/first_synthesis.rst)); the derivative
-  above builds two. Three iterations would miss the 640-cycle loop (691
-  cycles with the present frame constants), because the first sample that
-  every iteration cancels with the new pulse must pass all three iterations
-  after the swap. Meeting it would take a swap 51 cycles earlier, for which
-  the pulse builder would have to write two taps a cycle (specification,
-  Timing constants).
-- The derivative (run 47): placed timing before the tree reaches -110.3 ps
-  inside multiplier stages of the builder and the detectors, above the 5% of
-  the period aimed at, and the tree's repair meets it; the flow's own
-  constraints, which time `scan_en` at the functional period, miss by
-  12.27 ps into the frame gate (listed in `signoff/pending` for the flow
-  check; sign-off holds `scan_en` at 0 in func); its loop's worst run leaves
-  22 cycles under the bound, with an input gap of 301 cycles across a swap,
-  while at the sustained cadence the loop is at most 453 cycles (specification,
-  Loop; `gap_worst` reaches it); six DRC draws left 122 of its 400 windows
-  unread, 35 of them over the pulse SRAMs
-  ([runs/drc_windows.rst](runs/drc_windows.rst)).
-- The hold margin at FF is thin (+4.3 ps, an SRAM write-data path).
+- Three mutants survive within the bars on release 1.0, each unobservable at
+  the ports: a reset of a register that reloads every cycle
+  (`u_adapter.select_square`), a stray store strobe of output queue entry 12,
+  which the queue never reaches with a word waiting, since it holds at most
+  30 of its 32 entries (interface specification, Packet input;
+  [runs/queue_fill.rst](runs/queue_fill.rst)), and an extra clock edge to an
+  idle SRAM (`ce | rst` inverted). The queue bound is argued and simulated,
+  not proved formally. The derivative keeps the same three.
+- Three iterations would miss the 640-cycle loop (687 + g cycles, g the input
+  gap across a swap), because the first sample that every iteration cancels
+  with the new pulse must pass all three iterations after the swap. Meeting it
+  would take a swap 51 cycles earlier, for which the pulse builder would have
+  to write two taps a cycle (specification, Timing constants).
 - Sign-off takes at most twelve bench runs, and the design files list twelve.
   Two more runs of each block's own cases, `gap_worst` (the worst loop at the
-  sustained cadence) and `reset_cut` (a weight change cut off by a reset
-  before it takes effect), run only in the project's bench targets
-  (`make bench`, `make i2-bench`), so sign-off's coverage, mutants and
-  gate-level runs do not see them. A count of weight changes that
-  falls short fails only on a bad case (`make bench-loop-count-demo`).
-- The views' timing models are written by the layout tool, whose timer
-  reads up to 0.8 ps less setup slack than sign-off's with the same
-  parasitics, and the hand-off constraints count from the layout tool's
-  choice of reference flip-flop, a neighbour of sign-off's
-  ([runs/handoff_views.rst](runs/handoff_views.rst)). The hand-off
-  constraints stand alone and are checked against the block, but no top-level
-  session has read them or the views.
-- The rtl check rests on random cycles for 1,854 of 51,913 compare points
-  (the equivalence check proves the hand-off netlist). Global route ends with
-  26 tracks of overflow, which detailed routing clears.
+  sustained cadence, 453 cycles at two iterations) and `reset_cut` (a weight
+  change cut off by a reset before it takes effect), run only in the
+  project's bench targets (`make bench`, `make i2-bench`), so sign-off's
+  coverage, mutants and gate-level runs do not see them. A count of weight
+  changes that falls short fails only on a bad case
+  (`make bench-loop-count-demo`).
+- The views' timing models are written by the layout tool, and the hand-off
+  constraints count from the layout tool's choice of reference flip-flop, a
+  neighbour of sign-off's ([runs/handoff_views.rst](runs/handoff_views.rst)).
+  The views timing check and the worst-endpoint report run in OpenROAD, since
+  the layout tool's timer read some paths otherwise than sign-off's. The
+  top-level read times the boundary on estimated wires with an ideal clock at
+  the neighbours. Its thinnest figure is the hold at FF into a register right
+  at the pins: 9.4 ps on release 1.0's `scan_out` and 9.3 ps on the
+  derivative's `out_*` (runs 57 and 58).
+- Sign-off's rtl check rests on random cycles for 238 of 51,913 compare
+  points on release 1.0 (run 57; 1,854 in run 36 and in the release run)
+  and for 307 of 66,081 on the derivative (run 58). The equivalence check
+  proves both hand-off netlists against the RTL.
 - The scan-shift simulation (`make scan-sim`, part of `make signoff`, not of
   CI) runs the part of the final netlist that shifting depends on, with a
   zero-delay model of the scan flip-flop of its own.
 - RTL freeze is at commit 2c85090. Since then the RTL changed only to let a
-  build choose the iteration count (`CFR_ITERATIONS`); the synthesized
-  netlist is unchanged byte for byte.
+  build choose the iteration count (`CFR_ITERATIONS`); release 1.0's
+  synthesized netlist is unchanged byte for byte.
 
 ## Building and testing
 
@@ -210,15 +244,20 @@ on views whose parasitics come from a run of sign-off's parasitics check.
 The derivative's are its testbench of fourteen runs on its own cases, its two
 loop demos, the reset check, its function sign-off, its flow through detailed
 routing and GDS with the same project checks, the exception check,
-sign-off's early checks, and the abstract check of its views with its demo.
-Its equivalence check runs only in `make i2-signoff`.
+sign-off's early checks, the abstract check of its views with its demo,
+and the equivalence check of its hand-off netlist against the RTL at two
+iterations.
 `make signoff` builds the whole flow to GDS and the scan-shift simulation,
 runs the full sign-off, then builds every hand-off view from sign-off's
 extraction with the constraints for each mode and corner, checks them (the
-abstract and hand-off constraint checks, the equivalence check and the views'
-timing against that run, with their demos) and reports the register-file
-read paths with sign-off's parasitics; it runs outside CI. `make i2-signoff`
-does the same for the derivative, with its whole run on four cores. `make help` lists the stages
+abstract and hand-off constraint checks, the views' timing against that run
+and the top-level read, with their demos, and the equivalence check) and
+reports the register-file read paths and the worst ten setup and hold
+endpoints with sign-off's parasitics; it runs outside CI. `make i2-signoff`
+does the same for the derivative, with its whole run on four cores. On a
+machine of 47 GB, run one whole sign-off at a time, or give each `-j 4`
+(`make signoff SIGNOFF_RUN_JOBS="-j 4"`): two at full width ran out of
+memory. `make help` lists the stages
 (`synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`, `checks`,
 `equivalence`) and the demos.
 
