@@ -73,14 +73,14 @@ Both blocks have the same limits but for the outline. Figures marked
 | Iterations, SRAMs, read ports used | (none) | 1, 9, 3 | 2, 10, 6 |
 | Clock at SS, 0.63 V, 100 C, 5% OCV | 709 ps | setup +9.8 ps (func), +287.2 ps (shift) | setup +7.7 ps (func), +151.1 ps (shift, the reset's recovery) |
 | Setup at TT and FF, func | >= 0 | +151.7, +184.9 ps | +134.3, +172.8 ps |
-| Hold at SS, TT and FF, both modes | >= 0 | +16.9, +12.3, +4.3 ps (FF: an SRAM write-data path, estimate) | +20.8, +14.8, +8.7 ps |
+| Hold at SS, TT and FF, both modes | >= 0 | +16.9, +12.3, +4.3 ps (FF: an SRAM write-data path, estimate) | +20.8, +14.8, +8.7 ps (FF: a scan shift path) |
 | Throughput | 491.52 Msps | 491.52 Msps (`sample_msps`) | 491.52 Msps |
 | Adaptation loop | <= 640 cycles | 216 at the sustained cadence, 460 worst (input gap across a swap) | 442 at the sustained cadence, 618 worst |
 | Latency an iteration, same every run | <= 150 periods, spread 0 | 80, spread 0 (`iterations` = 1) | 79.5 (159 in all), spread 0 (`iterations` = 2) |
 | Die area (frozen outline) | <= 27,970 um2 and <= 36,644 um2 | 27,969.5 um2 (211.41 x 132.30 um) | 36,643.6 um2 (241.92 x 151.47 um) |
 | Static IR drop a rail | <= 3% | 0.83% (5.8 mV, estimate) | 1.42% (9.9 mV, estimate) |
 | Power at TT, workload | (none) | 64.9 mW, SRAMs 31.3 mW (estimate) | 82.2 mW, SRAMs 37.1 mW (estimate) |
-| SLVT share | <= 25% | 7.4% of final cells | 7.1% of final cells, 9.4% placed |
+| SLVT share | <= 25% | 7.4% of final cells, 10.7% placed | 7.1% of final cells, 9.4% placed |
 | Starting utilization, outline | 58%, 1.6:1 east-west | 58.0%, 1.598:1 | 58.0%, 1.597:1 |
 | Register-file region | < 1/3 of core | 14.8% | 15.7% |
 | Port registers to mean clock arrival | <= 30 ps | 19.5 ps | 19.9 ps |
@@ -122,7 +122,7 @@ fence (`make check-floorplan`, on the placed and on the routed database):
 
 | Block | Fence share of the core | Lanes | Cells within reach of the fence |
 |---|---|---|---|
-| Release 1.0, run 57 | 14.8% | 3 | 99 to 100% within 41.5 um placed, 98 to 100% routed |
+| Release 1.0, run 57 | 14.8% | 3 | 99 to 100% within 41.5 um placed and 98 to 100% within 41.3 um routed (medians 19.5 to 22.2 um) |
 | Derivative, run 58 | 15.7% | 6 | 71 to 91% within 32.4 um placed and within 32.3 um routed (medians 15.9 to 24.7 um) |
 
 The reach is the depth that three lanes take at the placement density along
