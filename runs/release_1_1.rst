@@ -42,6 +42,8 @@ Step                                    Block        Result
                                                      every later check passes
 ``make i2-signoff`` (run 58)            buyo_cfr_i2  SIGNOFF PASS, 28 checks;
                                                      every later check passes
+``make signoff``, 03a96c9 (run 59)      buyo_cfr     the same as run 57
+``make i2-signoff``, 03a96c9 (run 60)   buyo_cfr_i2  the same as run 58
 ``--release`` on run 57's build         buyo_cfr     SIGNOFF PASS, 29 checks,
                                                      nothing open, 2,244 s
 ``--release`` on run 58's build         buyo_cfr_i2  SIGNOFF PASS, 29 checks,
@@ -59,6 +61,12 @@ locked limits, so the lock check compared them. The times of the
 CI ran with an empty HOME and no other environment than PATH, on 6b765eb
 beside run 57's whole sign-off and on 07a936b beside the ``--release``
 runs.
+
+The build scripts were then final at 03a96c9, whose later commits change
+only the README and the records. Fresh clones of 03a96c9, built the same way
+with ``make signoff`` and ``make i2-signoff`` (runs 59 and 60), gave the same
+final DEFs byte for byte, SIGNOFF PASS with the same figures, and every later
+check passing. The ``--release`` runs were not repeated on those builds.
 
 Two earlier attempts at this release were cut off with the machine they ran
 on: a rebuild of release 1.0 whose whole run had passed its drop check, and

@@ -51,6 +51,7 @@ Run   What changed                         Stage    WNS (ps)  TNS (ps)  Hold WNS
 36    release 1.0, clean checkout          final    +9.8      0         +4.3      26        0     16,775     release_1_0.rst
 48    release 1.0 after the derivative     final    +9.8      0         +4.3      26        0     16,775     release_1_0.rst
 57    release 1.0 in release 1.1           final    +9.8      0         +4.3      26        0     16,775     release_1_1.rst
+59    release 1.0, release 1.1's commit    final    +9.8      0         +4.3      26        0     16,775     release_1_1.rst
 ====  ===================================  =======  ========  ========  ========  ========  ====  =========  ==============================
 
 Runs 1 and 2 had earlier RTL than runs 3 to 6, which share one copy of it.
@@ -83,7 +84,8 @@ SIGNOFF PASS, its final DEF equal to run 36's byte for byte, and the figures
 it recorded equal to the committed ``runs/signoff.csv``.
 Run 57 is release 1.0's block in release 1.1, at commit 6b765eb, built the
 same way: SIGNOFF PASS, its final DEF equal to run 36's byte for byte, and
-the same figures.
+the same figures. Run 59 is the same at 03a96c9, whose build scripts are
+release 1.1's.
 
 Two-iteration derivative
 ------------------------
@@ -128,6 +130,7 @@ Run   What changed                          Placed    Tree      Global    Final 
 56    53, scan outputs buffered after       -57.0     -92.9     -5.5      +7.7      1         0     22,225     derivative_closure.rst
       stitching
 58    run 56 from a fresh clone             -57.0     -92.9     -5.5      +7.7      1         0     22,225     release_1_1.rst
+60    run 56 at release 1.1's commit        -57.0     -92.9     -5.5      +7.7      1         0     22,225     release_1_1.rst
 ====  ====================================  ========  ========  ========  ========  ========  ====  =========  ==============================
 
 Run 47's final slack is sign-off's at SS (functional mode); its hold at FF
@@ -144,6 +147,7 @@ structure check on the scan inputs. Run 56 is the derivative of release 1.1:
 its final slack is that of its whole sign-off (SIGNOFF PASS, hold +8.7 ps at
 FF), and its tree and global-route slack are the flow's own, read again in
 run 58. Run 58 rebuilt run 56 byte for byte from a fresh clone of 6b765eb and
-gave SIGNOFF PASS with the same figures. Run 45 was stopped in detailed
+gave SIGNOFF PASS with the same figures, and run 60 did the same from one
+of 03a96c9. Run 45 was stopped in detailed
 routing and run 46 after the tree. Run 47 repeats run 44 exactly up to global
 route.

@@ -37,6 +37,10 @@ of 6b765eb, each beside the locked limits with an empty build folder:
   `signoff run signoff/buyo_cfr_i2.toml --release` on those builds both
   ended in SIGNOFF PASS (29 checks, the record check included) with nothing
   open.
+- Fresh clones of 03a96c9, whose build scripts are the release's and whose
+  later commits change only this README and the records, gave the same
+  (runs 59 and 60: the same final DEFs, SIGNOFF PASS, the same figures and
+  every later check passing).
 - CI (`.ci/run`, which runs `make test`) passed with an empty HOME on a
   clean clone of 6b765eb in 22 minutes 37 seconds, and on one of 07a936b,
   whose CI adds the derivative's equivalence check, in 24 minutes 7 seconds,
