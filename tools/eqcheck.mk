@@ -11,9 +11,11 @@
 # 2 is no answer, which may hide a fault.
 
 EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
-# The views' netlist, under the block's cell name. VIEW_DIR is set after this
-# file is read, so its folder is named here. The RTL's top stays buyo_cfr.
-EQ_NETLIST = $(FLOW_DIR)/views/$(BLOCK).v
+# The views' netlist, under the block's cell name (a functional ECO keeps its
+# base block's). VIEW_DIR is set after this file is read, so its folder is
+# named here. The RTL's top stays buyo_cfr.
+EQ_CELL = $(or $(ECO_BASE),$(BLOCK))
+EQ_NETLIST = $(FLOW_DIR)/views/$(EQ_CELL).v
 EQ_REF_TOP = buyo_cfr
 EQ_THREADS ?= $(FLOW_THREADS)
 EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -32,7 +34,7 @@ equivalence: $(EQ_NETLIST) tools/eqcheck.job scripts/drop_ports.py
 	  || (tail -20 $(EQ_DIR)/ref.log; exit 1)
 	$(PYTHON) scripts/drop_ports.py $(EQ_NETLIST) scan_out -o $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e "/^#/d" -e "s|@LIBS@|$(EQ_LIST)|" -e "s|@REF_TOP@|$(EQ_REF_TOP)|" -e "s|@NETLIST_TOP@|$(BLOCK)|" \
+	sed -e "/^#/d" -e "s|@LIBS@|$(EQ_LIST)|" -e "s|@REF_TOP@|$(EQ_REF_TOP)|" -e "s|@NETLIST_TOP@|$(EQ_CELL)|" \
 	  $(if $(EQ_THREADS),-e "s/^threads: .*/threads: $(EQ_THREADS)/") \
 	  tools/eqcheck.job > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
