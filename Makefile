@@ -18,6 +18,9 @@ DESIGN_JSON = designs/$(BLOCK).json
 BUILD_DIR = build/$(BLOCK)
 endif
 CONFIG = signoff/$(BLOCK).toml
+# A functional ECO changes a released block's layout, whose cell name its
+# views keep: buyo_cfr_i2_eco1 is ECO 1 on the derivative.
+ECO_BASE = $(if $(filter buyo_cfr_i2_eco1,$(BLOCK)),buyo_cfr_i2)
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 # NAME=VALUE for each of the design file's defines
 RTL_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_JSON))
@@ -31,8 +34,9 @@ include model/model.mk
 include tools/sim.mk
 include flow/scan.mk
 include flow/top.mk
+include eco/eco1.mk
 
-.PHONY: help test test-release test-derivative release-test derivative-test function early signoff
+.PHONY: help test test-release test-derivative release-test derivative-test eco-test function early signoff
 
 help:
 	@echo "make test        what CI runs: both blocks side by side (release-test and derivative-test)"
@@ -55,7 +59,9 @@ help:
 	@echo "make views-timing   the views' setup and hold against the last whole sign-off run | views-timing-demo"
 	@echo "make top-read    the views read at a small top, boundary timed at SS and FF | top-read-demo"
 	@echo "make worst-paths the worst ten setup ends at SS and hold ends at FF with the last sign-off's parasitics"
-	@echo "make signoff     the whole sign-off from a clean checkout (outside CI); i2-signoff for the derivative"
+	@echo "make signoff     the whole sign-off from a clean checkout (outside CI); i2-signoff for the derivative and ECO 1"
+	@echo "make i2-eco1     ECO 1 on the derivative's routed database, in build/buyo_cfr_i2_eco1 | i2-eco1-views: its views"
+	@echo "make BLOCK=buyo_cfr_i2_eco1 TARGET   TARGET for ECO 1 (eco-plan, bench, function, equivalence, eco-picture)"
 
 # Sign-off's own runs take the block's thread share.
 SIGNOFF_JOBS = -j $(FLOW_THREADS)
@@ -65,9 +71,10 @@ SIGNOFF_JOBS = -j $(FLOW_THREADS)
 function:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# Constraints and taps on the placed design
-early: $(PLACED_DEF)
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+# Constraints and taps on the placed design, or on an ECO's routed one
+EARLY_DEF = $(if $(ECO_BASE),$(ROUTED_DEF),$(PLACED_DEF))
+early: $(EARLY_DEF)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_JOBS) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
 
 # CI: both blocks side by side, each on its own thread share with its steps
 # in order, and each block's output kept together
@@ -85,25 +92,46 @@ release-test: model-test check-cases bench bench-loop-demo bench-loop-count-demo
 
 # The derivative through detailed routing and its checks, its views'
 # abstract check with its demo, and the equivalence check of its hand-off
-# netlist.
+# netlist; then ECO 1 on it.
 derivative-test: bench bench-loop-demo bench-loop-count-demo xprop function checks exceptions early \
   check-abstract-demo equivalence
+	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 eco-test
+
+# ECO 1: the patched model's tests and cases, the function's sign-off and the
+# mutant demo on the patched RTL, the ECO on the routed database, sign-off's
+# early checks on its DEF, and the equivalence check of its hand-off netlist
+eco-test: eco1-model-test eco1-cases-diff function eco1-mutant-demo final early equivalence
 
 # The whole sign-off, then the hand-off views from sign-off's own extraction
 # and their checks, which compare the views' timing with that run's. The
 # derivative's run takes four cores, which its size needs in memory.
+# The derivative's run then goes on to ECO 1, whose own checks replace the
+# flow's: the layout script's plan and route reports, the frozen check in
+# sign-off, and the abstract compared with the derivative's.
 ifeq ($(BLOCK),buyo_cfr)
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions
 SIGNOFF_RUN_JOBS =
-else
+else ifeq ($(ECO_BASE),)
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop
 SIGNOFF_RUN_JOBS = -j 4
+else
+SIGNOFF_CHECKS = eco1-cases-diff eco1-mutant-demo final scan-sim scan-sim-demo exceptions xprop
+SIGNOFF_RUN_JOBS = -j 4
 endif
-HANDOFF_CHECKS = views check-abstract-demo check-handoff-demo views-timing views-timing-demo top-read top-read-demo
+HANDOFF_CHECKS = views check-abstract-demo check-handoff-demo views-timing views-timing-demo top-read top-read-demo \
+  $(if $(ECO_BASE),eco-abstract eco-paths)
 
 signoff: $(SIGNOFF_CHECKS)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/full
 	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) rf-read-paths worst-paths equivalence
+	$(if $(filter buyo_cfr_i2,$(BLOCK)),$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 signoff)
+
+# ECO 1 on the derivative: its layout (make i2-eco1) and its views
+.PHONY: eco1 eco1-views
+eco1:
+	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 final
+eco1-views:
+	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 views eco-abstract
 
 # Timing exceptions of the sign-off constraints: only the reset bound
 .PHONY: exceptions exceptions-demo rf-read-paths worst-paths

@@ -143,12 +143,16 @@ $(FLOW_RESULTS)/5_2_route.def: $(FLOW_RESULTS)/5_1_grt.def
 .PHONY: final
 final: $(FLOW_RESULTS)/6_final.gds
 
+ifeq ($(ECO_BASE),)
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_2_route.def
 	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS_MAKE) do-finish
 	$(ORFS_MAKE) do-gds
 	test -f $(FLOW_RESULTS)/6_final.def
 	test -f $@
+else
+include eco/layout.mk
+endif
 
 # Hand-off views, under the block's own cell name. A derivative's layout keeps
 # the top module's name (buyo_cfr), so its views are renamed as they are
@@ -158,7 +162,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_2_rout
 # own, from the functional constraints without their port drivers, which a
 # timing model would count into every arc.
 VIEW_DIR = $(FLOW_DIR)/views
-VIEW_CELL = $(BLOCK)
+VIEW_CELL = $(or $(ECO_BASE),$(BLOCK))
 LAYOUT_TOP = buyo_cfr
 VIEW_CORNERS = slow fast
 corner_tag = $(if $(filter slow,$(1)),SS,FF)

@@ -45,22 +45,26 @@ if {[array size lane_cells] != $iterations * $lanes} {
 }
 
 # Highlight groups
-# The GUI has eight highlight groups in fixed colours, too few for six lanes
-# and five other modules. Iteration 2's lanes and the delay lines are
-# highlighted in two groups each, which draws them in a blend of the two, and
-# the colours listed are those measured in the saved picture.
+# The GUI has eight highlight groups in fixed colours, too few for the lanes,
+# detectors, combiners and delay lines of two iterations. Iteration 2's
+# modules and the delay lines are highlighted in two or three groups, which
+# draws them in a blend, and the colours listed are those measured in the
+# saved picture. Blue (group 7) would make iteration 2's combiner look like
+# its detector, so it is blended with red instead.
 set lane_groups {0 1 2}
 set iteration_groups {{} {7}}
 set lane_colors {
   {#55ec0e #ffff00 #4bfeb4}
   {#1950af #4d4db2 #1448eb}
 }
-set modules {
-  "detector"                 #fe45ba {3}   {g_iter*.u_iteration.u_detector.*}
-  "combiner"                 #a05050 {6}   {g_iter*.u_iteration.u_combiner.*}
-  "delay line"               #aa8fd5 {2 3} {g_iter*.u_iteration.u_delay.*}
-  "register file read ports" #f05a00 {4}   {u_rf.g_port* u_rf._*}
-  "pulse SRAMs"              #73b950 {5}   {u_store.g_carrier*.u_macro}
+set iteration_modules {
+  "detector"   u_detector {{3} {3 7}}     {#fe45ba #4b16ea}
+  "combiner"   u_combiner {{6} {6 4}}     {#a05050 #a5175a}
+  "delay line" u_delay    {{2 3} {2 3 7}} {#aa8fd5 #6857e5}
+}
+set other_modules {
+  "register file read ports" #f05a00 {4} {u_rf.g_port* u_rf._*}
+  "pulse SRAMs"              #73b950 {5} {u_store.g_carrier*.u_macro}
 }
 
 proc highlight {title groups patterns} {
@@ -78,18 +82,25 @@ proc highlight {title groups patterns} {
 
 set legend {}
 for {set iteration 0} {$iteration < $iterations} {incr iteration} {
+  set prefix "g_iter??${iteration}??.u_iteration"
   for {set lane 0} {$lane < $lanes} {incr lane} {
     set port [expr {$iteration * $lanes + $lane}]
     set title "iteration [expr {$iteration + 1}] lane $lane, read port $port"
     set groups [concat [lindex $lane_groups $lane] [lindex $iteration_groups $iteration]]
-    highlight $title $groups [list "g_iter??${iteration}??.u_iteration.g_lane??${lane}??.*"]
+    highlight $title $groups [list "${prefix}.g_lane??${lane}??.*"]
     lappend legend [lindex $lane_colors $iteration $lane] "\u25a0" $title
   }
-}
-foreach {title color groups patterns} $modules {
-  if {$iterations > 1 && [string match "g_iter*" [lindex $patterns 0]]} {
-    set title ${title}s
+  foreach {name instance group_sets colors} $iteration_modules {
+    set groups [lindex $group_sets $iteration]
+    set title $name
+    if {$iterations > 1} {
+      set title "iteration [expr {$iteration + 1}] $name"
+    }
+    highlight $title $groups [list "${prefix}.${instance}.*"]
+    lappend legend [lindex $colors $iteration] "\u25a0" $title
   }
+}
+foreach {title color groups patterns} $other_modules {
   highlight $title $groups $patterns
   lappend legend $color "\u25a0" $title
 }
