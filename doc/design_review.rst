@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the statement of work before design work began,
 by reads on ordinary operation, on limits, errors and mode changes, and on the
 budgets. A second read later worked further cases through the plan. A third
-took the built design, and a fourth the plan of the two-iteration derivative. Every
-finding of these two came with a failing case, and the specification was
+took the built design, a fourth the plan of the two-iteration derivative,
+and a fifth the plan of functional ECO 1 on it. Every
+finding of the last three came with a failing case, and the specification was
 corrected as stated. No requirement was eased. The last column names the bench run, check
 or flow run that covers the finding; bench runs are the ``+test=`` names of the
 top-level testbench.
@@ -187,4 +188,43 @@ D10    low       Wrong or loose figures: "the same rows",    Corrected in the sp
                  and no drop figure for the larger die.      judged at TT (0.7 V), where 3% is 21 mV,
                                                              with 3 mW an SRAM on top of its Liberty
                                                              power (R13).
+=====  ========  ==========================================  ==========================================  ================================
+
+Functional ECO 1
+----------------
+
+The plan of functional ECO 1 (a symmetric output range on ``buyo_cfr_i2``)
+was read against the requirements, the specification and the interface
+specification. The read found no fault in the clip's function or in its
+timing at SS. Every changed path only gets longer, so hold at FF can only
+improve, and latency and loop do not move.
+
+=====  ========  ==========================================  ==========================================  ================================
+No.    Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ================================
+E1     medium    The released layout has a fill or decap     The ECO script picks runs of fill cells     sign-off's frozen check and its
+                 cell in every empty site, so the new        that the new cell covers exactly, with no   figures (cells added, moved,
+                 cells need fill removed. A whole refill     signal wire on M1 or M2 over them, and      resized, nets routed again);
+                 renames every fill cell and fails the       removes only those. ``[frozen]`` excepts    the ECO's route report
+                 frozen comparison, and new pins under       ``FILLER_*`` with its reason. The cells     (ECO 1 run record)
+                 busy M2 tracks make the router move nets    added and the nets routed again are goals
+                 whose pins did not change.                  set from the plan. Every other net is
+                                                             held as special wiring while the router
+                                                             runs.
+E2     low       With cancellation off, input (-32768, 0):   Each -32768 case is followed by reads of    ``saturation`` run of the ECO's
+                 a patch that clips the data but leaves      ``SAT_COMB_0``, ``SAT_COMB_1`` and ``ID``,  bench; ``eco1-mutant-demo``
+                 the flag out gives the same output, with    and combiner 2 reaches -32768 on each       (flag and clip dropped, both
+                 ``SAT_COMB_0`` at 0 in place of 1, and no   rail through an iteration-2 pulse on a      fail)
+                 planned check read the counters.            -32767 sample.
+E3     low       Both release 1.0's block and release        The specification keeps ``sat_s`` and       each block's bench on its own
+                 1.1's derivative would stand against a      gives each block's behaviour in a table.    cases; ``ID`` read in every run
+                 rewritten formula, and ``ID`` would read    ``ID`` gets a revision field (bits [7:4],   of the ECO's bench
+                 the same on both two-iteration blocks.      0 before and 1 after the ECO).
+E4     low       Power-up or a scan shift can leave 0x8000   The guarantee is for every sample with      interface specification, Ports
+                 in the ``out_i`` port register, which       ``out_valid`` high, and the port's value
+                 data reset does not clear.                  before the first output is undefined.
+E5     low       A GDS written on a later day carries new    Releases are compared by their final DEF    release 1.2 record
+                 write times, so a byte comparison of a      byte for byte, and a GDS by layer XOR
+                 rebuilt release fails with the same         where it must be compared.
+                 layout.
 =====  ========  ==========================================  ==========================================  ================================

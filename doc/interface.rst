@@ -32,7 +32,25 @@ Port                  Dir   Bits   Function
 ====================  ====  =====  =========================================
 
 ``out_i`` and ``out_q`` are valid only while ``out_valid`` is high, and hold
-their last value otherwise.
+their last value otherwise. Before the first output sample after power-up or
+a scan shift their value is undefined.
+
+The output range and ``ID`` differ between the blocks that share this
+interface. Release 1.2 changes only ``buyo_cfr_i2``, by functional ECO 1, so
+that a stage that negates the samples never meets -32768:
+
+============================  =======  ==============================  ==========
+Block                         Release  ``out_i``, ``out_q`` while      ``ID``
+                                       ``out_valid`` is high
+============================  =======  ==============================  ==========
+``buyo_cfr`` (one iteration)  1.0      -32768 to +32767 (``sat_s``)    0xCF120001
+``buyo_cfr_i2``               1.1      -32768 to +32767 (``sat_s``)    0xCF120002
+``buyo_cfr_i2`` with ECO 1    1.2      -32767 to +32767 (``sat_sym``)  0xCF120012
+============================  =======  ==============================  ==========
+
+With ECO 1 a combiner result that rounds to -32768 leaves as -32767 and counts
+in ``SAT_COMB_i`` like any other saturated output. This holds in both
+iterations, so iteration 2 never receives -32768 either.
 
 Packet input
 ------------
@@ -129,7 +147,7 @@ Address    Name              Access  Reset     Function
 =========  ================  ======  ========  ===========================================
 0x000      CTRL              RW      0         bit 0 enable: cancellation allowed
 0x001      THRESHOLD         RW      0x7FFF    [15:0] peak threshold T, u1.15
-0x002      ID                RO      see text  [31:16] 0xCF12, [3:0] ITERATIONS
+0x002      ID                RO      see text  [31:16] 0xCF12, [7:4] revision, [3:0] ITERATIONS
 0x010+c    EVM2_c            RW      0         [15:0] squared EVM target, u0.16
 0x018+c    STEP_c            RW      0         [15:0] weight step, u1.15
 0x020+c    WMIN_c            RW      0         [15:0] lowest weight, u1.15

@@ -148,6 +148,28 @@ is below ``2^17 * 2^11 * 2 = 2^29``, so the sum of six and the shifted sample
 fit 34 bits, which is the width used. The result is the next iteration's
 input, or the block's output.
 
+Functional ECO 1 (release 1.2, ``buyo_cfr_i2`` only) makes the range
+symmetric, because the predistortion stage after the block negates its
+samples and -32768 has no positive counterpart in s1.15:
+``y = sat_sym(rnd((x << 12) - sum(p), 12), 16)``, where ``sat_sym(v, n)``
+clamps to ``[-2^(n-1) + 1, 2^(n-1) - 1]``. A result that rounds to -32768
+leaves as -32767 and counts in ``SAT_COMB_i``. With cancellation off the
+combiner subtracts nothing, so an input of -32768 also leaves as -32767, and
+counts. ``ID`` gets a revision field in bits [7:4]. Latency, loop and every
+other figure are unchanged.
+
+==================================  ============  ========================  ========
+Block                               Combiner      -32768 at the combiner    ``ID``
+                                                                            [7:4]
+==================================  ============  ========================  ========
+``buyo_cfr``, release 1.0           ``sat_s``     leaves as -32768          0
+``buyo_cfr_i2``, release 1.1        ``sat_s``     leaves as -32768          0
+``buyo_cfr_i2`` with ECO 1, 1.2     ``sat_sym``   -32767, counted           1
+==================================  ============  ========================  ========
+
+The ECO is made on release 1.1's routed database (Functional ECO 1 below),
+and the RTL, model and cases of the earlier releases stay as they are.
+
 Delay line
 ^^^^^^^^^^
 
@@ -754,3 +776,38 @@ The power grid feeds M5 straps every 5.376 um from M8 straps in every gap
 between M6 pairs (5.4 um pitch), and M9 straps at 10.8 um carry the pins.
 The static drop at the workload's power is 0.88% (sign-off's ir check), with
 each SRAM counted at 3 mW above its Liberty power.
+
+Functional ECO 1
+----------------
+
+ECO 1 changes the routed database of ``buyo_cfr_i2`` (release 1.1, run 56's
+final layout as its frozen flow rebuilds it), so no cell of the release
+moves. ``eco/eco1_layout.tcl`` finds every object by name and query:
+
+- In each combiner, for I and for Q, the detect reads the 22 ``total``
+  registers that hold the rounded result (``total[33:12]``) from their
+  inverted outputs, and sets ``min`` when the result is -32768 or less, that
+  is negative with either bits 20 to 15 not all ones or bits 14 to 0 zero.
+  Four AND gates test the low bits for zero, two OR3 the high bits, and a
+  NOR3 and a NOR2 join them with the sign. An OR2 in front of ``y[0]`` sets
+  bit 0 when ``min`` is high, so 0x8000 leaves as 0x8001.
+- In each combiner an AO221 in front of ``y_sat`` adds ``min`` of I or Q,
+  gated by the inverted reset, which an inverter takes from the reset tree
+  nearest the flag.
+- For ``ID`` an AO21 in front of ``store_word[4]`` adds ``select_id`` (through
+  an inverter from its inverted output) while ``status_write`` is low.
+
+The detect reads the ``total`` registers rather than the result bits at the
+``y`` registers, because iteration 1's ``y`` registers lie near their
+loads, up to 150 um apart, while its ``total`` registers sit together within
+8 x 24 um. Gathering the 16 result bits across the die missed setup by up to
+165 ps (ECO 1 run record).
+
+The 46 cells take sites where fill or decap cells lay, as close to their
+inputs as a free run of fill cells allows. A site is free when the fill cells
+under it cover the cell exactly, with no signal wire on M1 or M2 over it, and
+outside placement blockages and fences. Only those fill cells are removed
+(69), so no gap is left. The nets whose pins change (99) and the new nets (46)
+lose their wires and are routed again, while every other net is held as
+special wiring, so the router leaves it as it is. The script fails if the
+route changes any other net or moves any cell.
