@@ -115,7 +115,7 @@ else ifeq ($(ECO_BASE),)
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop
 SIGNOFF_RUN_JOBS = -j 4
 else
-SIGNOFF_CHECKS = eco1-cases-diff eco1-mutant-demo final scan-sim scan-sim-demo exceptions xprop
+SIGNOFF_CHECKS = eco1-cases-diff eco1-mutant-demo final synth scan-sim scan-sim-demo exceptions xprop
 SIGNOFF_RUN_JOBS = -j 4
 endif
 HANDOFF_CHECKS = views check-abstract-demo check-handoff-demo views-timing views-timing-demo top-read top-read-demo \

@@ -37,9 +37,11 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco.sha
 $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.gds
 	test -f $@
 
-# Synthesis of the patched RTL, which sign-off compares the changed netlist
-# with, needs the patched copy first.
+# Synthesis of the patched RTL, which sign-off and the equivalence check
+# compare the changed netlist with, needs the patched copy first. The base
+# block's flow synthesizes its own netlist, but nothing of the ECO's runs it.
 $(FLOW_STAMPS)/synth.sha: $(RTL_FILES)
+equivalence: $(SYNTH_DIR)/buyo_cfr.v
 # Slack at the register inputs that the ECO changed, and at the other result
 # bits, whose total registers now drive the detect too: before (the base
 # block) and after, each with its own sign-off's parasitics, at SS and FF
