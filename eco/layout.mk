@@ -1,6 +1,6 @@
 # Layout of a functional ECO: the base block's final database, as its own
-# flow rebuilds it, changed by the ECO's script. Included by flow/flow.mk in
-# place of the base flow's final stage when ECO_BASE is set.
+# flow rebuilds it, changed by the ECO's script. Included at the end of
+# flow/flow.mk, which then has no final stage of its own, when ECO_BASE is set.
 #
 #   make eco-plan     the cells, sites, removed fillers and rerouted nets, before the change
 #   make final        the changed database, DEF, netlist and merged GDS   build/BLOCK/flow/

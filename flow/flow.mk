@@ -150,8 +150,6 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_2_rout
 	$(ORFS_MAKE) do-gds
 	test -f $(FLOW_RESULTS)/6_final.def
 	test -f $@
-else
-include eco/layout.mk
 endif
 
 # Hand-off views, under the block's own cell name. A derivative's layout keeps
@@ -450,3 +448,9 @@ congestion-picture: $(FLOW_RESULTS)/4_cts.def
 route-picture: $(FLOW_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_PNG=runs/$(PICTURE_TAG)routed.png \
 	  openroad -no_init -threads $(SIDE_THREADS) -exit scripts/picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1
+
+# A functional ECO's final stage and checks, read last because they name the
+# views and checks above
+ifneq ($(ECO_BASE),)
+include eco/layout.mk
+endif
