@@ -622,3 +622,58 @@ Hand-off netlist against RTL   proved                    proved
 
 The worst loop of each block is in its ``close_169`` run, whose input gap
 lies across a swap.
+
+Functional ECO 1 (release 1.2)
+------------------------------
+
+Release 1.2 replaces the derivative's layout by the same layout with
+functional ECO 1 made on it. A top that integrates ``buyo_cfr_i2`` swaps the
+views (GDS, netlist, Liberty, SPEF and constraints) for those of the ECO
+under the same cell name, ``buyo_cfr_i2``, with no edit.
+
+What changes for the top:
+
+- ``out_i`` and ``out_q`` never carry -32768 (0x8000) on a sample with
+  ``out_valid`` high. A combiner result that rounds to -32768 leaves as
+  -32767 and counts in ``SAT_COMB_i`` (interface specification, Ports).
+  Before the first output sample after power-up or a scan shift the ports'
+  value is undefined, as before.
+- ``ID`` reads 0xCF120012: bits [7:4] hold the revision, 1 after the ECO and
+  0 in releases 1.0 and 1.1, so software can tell the blocks apart.
+- The timing figures of the views are the ECO's own (below). The ports'
+  budgets and the constraints are unchanged.
+
+What does not change: the outline, every pin's shape, layer and position,
+the power pins, the abstract (``make i2-eco1-views`` compares the ECO's LEF
+with release 1.1's byte for byte: sha256 72d2ac2954a102fb... for both, run 65), latency, loop, packets
+and every other register. No cell of release 1.1 moved, and the clock tree
+is the same (sign-off's frozen check).
+
+The figures below are run 65's, in which ``make i2-signoff`` rebuilt the
+derivative byte for byte and made the ECO on it.
+
+=================================  ========================  ========================
+Figure                             Release 1.1               Release 1.2 (ECO 1)
+=================================  ========================  ========================
+Output range, valid samples        -32768 to +32767          -32767 to +32767
+``ID``                             0xCF120002                0xCF120012
+Cells placed                       117,997                   118,043
+Setup at SS, func and shift        +7.7, +151.1 ps           +7.7, +150.9 ps
+Hold at FF (worst mode)            +8.7 ps                   +8.9 ps
+Clock arrival, SS, TT, FF          290, 218, 177 ps          291, 218, 178 ps
+Top-level read, thinnest figure    hold 9.3 ps at FF,        hold 8.3 ps at FF,
+                                   ``out_*``                 ``out_*``
+Views against sign-off             within 0.01 ps            within 0.01 ps
+                                   (8 figures)               (8 figures)
+Power at TT, workload              82.2 mW (estimate)        82.2 mW (estimate)
+Static drop, worst rail            9.9 mV, 1.42%             9.9 mV, 1.42%
+Abstract (LEF)                     release 1.1's             the same, byte for byte
+Hand-off netlist against RTL       proved                    proved (patched RTL)
+=================================  ========================  ========================
+
+The read of the ECO's views at a small top (``make top-read`` in
+``BLOCK=buyo_cfr_i2_eco1``) met every port group at SS and FF in both modes.
+Its thinnest figure is the hold at FF into the registers right at the
+``out_*`` pins, 1.0 ps less than on release 1.1's views. The ECO adds no cell
+on a path to those pins. The difference comes with the timing model written
+from the ECO's own extraction and was not traced further.

@@ -151,3 +151,34 @@ gave SIGNOFF PASS with the same figures, and run 60 did the same from one
 of 03a96c9. Run 45 was stopped in detailed
 routing and run 46 after the tree. Run 47 repeats run 44 exactly up to global
 route.
+
+Functional ECO 1 on the derivative
+----------------------------------
+
+Each run starts from the derivative's final database (run 56's layout, as
+runs 60 and 65 rebuilt it) and changes it with ``eco/eco1_layout.tcl``.
+Slack is sign-off's at SS, setup, at the worst register input that the ECO
+changed, and then over the whole block; hold is at FF. "Other nets" counts
+nets outside the plan whose wires the route changed.
+
+====  ====================================  =====  ====  ======  ========  ========  =======  ====  ==============================
+Run   What changed                          Cells  Nets  Other   ECO ends  Block     Hold FF  DRC   Record
+                                                         nets    setup SS  setup SS
+====  ====================================  =====  ====  ======  ========  ========  =======  ====  ==============================
+61    detect at the ``y`` registers'        30     101   4, 3,   -85.9     -85.9     +8.7     0     eco1.rst
+      inputs; other nets under                           then 0
+      dont_touch, routed first, then held
+62    61, bits read ahead of buffers and    30     103   0       -165.0    -165.0    +8.7     0     eco1.rst
+      delay cells, stronger gates
+63    detect on the ``total`` registers;    46     145   0       +88.4     +7.7      +8.9     0     eco1.rst
+      sites out of blockages and fences
+65    63 from a fresh clone, whole          46     145   0       +88.4     +7.7      +8.9     0     release_1_2.rst
+      sign-off
+====  ====================================  =====  ====  ======  ========  ========  =======  ====  ==============================
+
+Run 61's slack is that of ``signoff run --only slack``; runs 62 and 63 were
+timed in OpenROAD with the parasitics of ``signoff run --only parasitics``
+(the same figures as sign-off's on run 61), and run 63's layout is the one
+that run 65 rebuilt byte for byte and signed off. Release 1.0's block was
+rebuilt from a fresh clone in run 64 (the same final DEF as run 36, SIGNOFF
+PASS, release_1_2.rst).

@@ -37,3 +37,22 @@ buyo_cfr_i2,setup_slack_ns,0.007714
 buyo_cfr_i2,synth_cells,97108
 buyo_cfr_i2,timed_endpoints,110605
 buyo_cfr_i2,wire_length_um,716269
+buyo_cfr_i2_eco1,bench_iterations,2
+buyo_cfr_i2_eco1,bench_latency_periods,159
+buyo_cfr_i2_eco1,bench_loop_cycles,442
+buyo_cfr_i2_eco1,bench_sample_msps,491.52
+buyo_cfr_i2_eco1,cell_area_um2,18728.9
+buyo_cfr_i2_eco1,core_area_um2,34962.8
+buyo_cfr_i2_eco1,die_area_um2,36643.6
+buyo_cfr_i2_eco1,excepted_endpoints,8
+buyo_cfr_i2_eco1,exceptions,5
+buyo_cfr_i2_eco1,hold_slack_ns,0.00887
+buyo_cfr_i2_eco1,latency_periods_per_iteration,79.5
+buyo_cfr_i2_eco1,latency_spread_periods,0
+buyo_cfr_i2_eco1,max_delays_ns,0.3
+buyo_cfr_i2_eco1,period_ns,0.709
+buyo_cfr_i2_eco1,power_mw,82.2313
+buyo_cfr_i2_eco1,setup_slack_ns,0.007703
+buyo_cfr_i2_eco1,synth_cells,98223
+buyo_cfr_i2_eco1,timed_endpoints,110605
+buyo_cfr_i2_eco1,wire_length_um,717493
