@@ -116,6 +116,16 @@ iteration 2 ``y_q``, worst bit      +300.8    +284.1     +47.9     +54.0     +19
 ``store_word[4]`` (``ID``)          +113.8     +88.4    +132.0    +117.9     +61.3     +47.1
 ================================  ========  ========  ========  ========  ========  ========
 
+Every changed end keeps at least 88.4 ps of setup at SS and 22.0 ps of hold
+at FF, with no exception. Setup fell by 11 to 93 ps where the detect joins a
+path or loads the ``total`` registers. Hold rose at most ends, but not at
+all: iteration 2's ``y_sat`` fell from +65.1 to +47.0 ps at FF, and
+``store_word[4]`` from +61.3 to +47.1 ps, because the new paths from the
+``total``, ``select_id`` and ``status_write`` registers are shorter than the
+old ones into those inputs. The whole block's worst figures moved by 0.2 ps at most
+(setup +7.7 ps at SS, hold +8.9 ps at FF against +8.7 ps, both on paths that
+the ECO does not touch).
+
 In runs 61 and 62 the same endpoints read, at SS:
 
 ==========================  ========  ========
