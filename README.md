@@ -15,8 +15,92 @@ file and an adaptive pulse builder, in two builds of the same RTL:
   `CFR_ITERATIONS = 2`, design file `designs/buyo_cfr_i2.json`), ten SRAMs,
   all six read ports and six lanes. `make i2-TARGET` builds any target for
   it in `build/buyo_cfr_i2`.
+- `buyo_cfr_i2` with functional ECO 1, the block that the SoC integrates
+  from release 1.2: the same layout with a symmetric output range, made on
+  the derivative's routed database (`eco/`, `BLOCK=buyo_cfr_i2_eco1`, built
+  in `build/buyo_cfr_i2_eco1`, views under the cell name `buyo_cfr_i2`).
 
 <img src="runs/routed.png" alt="Routed layout of buyo_cfr" width="380"> <img src="runs/buyo_cfr_i2_placed_modules.png" alt="buyo_cfr_i2, placed by module" width="420">
+
+## Release 1.2
+
+**Release 1.2 signs off functional ECO 1 on the derivative, and keeps both
+released blocks as they were.** Chip integration asked that `out_i` and
+`out_q` never carry -32768 (0x8000), because the predistortion stage after
+the block negates its samples. In `buyo_cfr_i2` every combiner now saturates
+to -32767 to +32767: a result that rounds to -32768 leaves as -32767 and
+counts in `SAT_COMB_i`, in both iterations, and `ID` reads revision 1 in
+bits [7:4] (0xCF120012). Release 1.0's block and release 1.1's derivative
+keep `sat_s` and their revision 0 (specification, Combiner).
+
+The ECO is a patch of the RTL, model, case generator and testbench that make
+applies to a copy (`eco/eco1_*.patch`), and a script on the derivative's
+routed database (`eco/eco1_layout.tcl`, `make i2-eco1`). It adds 46 cells in
+the sites of 69 fill cells and routes 145 nets again while every other net is
+held; no cell of release 1.1 moves
+(picture below, [runs/eco1.rst](runs/eco1.rst)). The release commit is the last one of
+this README's history; its layouts and checks are those of commit e6eaf9c.
+
+- `make signoff` on a fresh clone of f25c663 rebuilt release 1.0's block
+  with run 36's final DEF byte for byte and ended in SIGNOFF PASS, with every
+  project check after it passing (run 64). The commits after f25c663 change
+  only the ECO's make rules and documents.
+- `make i2-signoff` on a fresh clone rebuilt the derivative with run 56's
+  final DEF byte for byte, SIGNOFF PASS, every later check passing; built
+  the ECO on it (final DEF 3464d12d..., the same as run 63's); and ended in
+  SIGNOFF PASS for `buyo_cfr_i2_eco1`, its frozen check (0 changes to
+  placement, clock tree, pins, pin order and outline) and its goals met
+  (run 65). The run stopped at the comparison of the ECO's abstract, on a
+  make rule read before the views' names (fixed in e6eaf9c), and the ECO's
+  last five checks were then run on the same build: the abstract equals
+  release 1.1's byte for byte, and the slack report, read paths, worst
+  endpoints and equivalence check pass.
+- `signoff run signoff/buyo_cfr_i2_eco1.toml --release` on that build ended
+  in **SIGNOFF PASS, 30 checks (the record check included), nothing open**
+  (2,152 s).
+- CI (`.ci/run`) passed with an empty HOME on a clean clone of e6eaf9c in
+  26 minutes 41 seconds (1,601 s), beside a whole sign-off run; it now builds
+  and checks the ECO too.
+
+`signoff/pending` holds no row. The release record is
+[runs/release_1_2.rst](runs/release_1_2.rst).
+
+| Target | Limit | Derivative, release 1.1 (run 65) | With ECO 1, release 1.2 (run 65) |
+|---|---|---|---|
+| Output range, `ID` | -32768 never on a valid sample (ECO 1) | -32768 to +32767, 0xCF120002 | -32767 to +32767, 0xCF120012 (bench, `saturation` run) |
+| Cells added, removed, resized, moved | goals of the ECO: 46, 0, 0, 0 | (none) | 46, 0, 0, 0 (sign-off's frozen figures) |
+| Nets routed again | goal: 145, the router's list | (none) | 145, all in the plan; no other net changed |
+| Placement, clock tree, pins, pin order, outline | unchanged | (start of the ECO) | 0 changes each |
+| Clock at SS, 5% OCV | 709 ps | setup +7.7 ps (func), +151.1 ps (shift) | setup +7.7 ps (func), +150.9 ps (shift) |
+| The ECO's paths at SS | >= 0, no exception | (none) | setup +88.4 ps (`ID`), +150.6 ps (combiners) |
+| Setup at TT and FF, func | >= 0 | +134.3, +172.8 ps | +132.6, +172.9 ps |
+| Hold at SS, TT and FF, both modes | >= 0 | +20.8, +14.8, +8.7 ps | +20.8, +14.8, +8.9 ps |
+| Throughput, loop, latency | 491.52 Msps, <= 640, <= 150 periods | 491.52 Msps, 442 and 618, 79.5 | the same |
+| Die area, abstract | <= 36,644 um2 | 36,643.6 um2 | 36,643.6 um2, LEF equal to release 1.1's |
+| Static IR drop, power at TT | <= 3% | 1.42% (9.9 mV), 82.2 mW (estimate) | 1.42% (9.9 mV), 82.2 mW (estimate) |
+| Size | about 80,000 cells | 117,997 placed | 118,043 placed |
+| DRC, LVS, router | clean | 0, pass, 0 | 0 in the draw's 80 of 400 windows, pass, 0 |
+| Coverage, mutants | 90%; 26/30, 14/20 | 100%; 29/30, 18/20 | 100%; 29/30, 18/20, and the ECO's mutant demo |
+| Hand-off netlist against RTL | proved | proved | proved against the patched RTL |
+
+**Acceptance of the ECO'd block.** The register-file read ports close in one
+cycle with no exception: at SS with sign-off's parasitics the worst read path
+has +58.3 ps (ports 0 to 5 at +72.4, +75.9, +73.2, +70.4, +58.5, +81.0) and
+the read address +65.8 ps (`make rf-read-paths`, run 65). The register file
+and its lanes keep release 1.1's placement, which the frozen check holds
+unchanged, so the region (15.7% of the core) and the lanes' reach are
+release 1.1's. The loop: in sign-off's workload run on the patched RTL,
+
+    LOOP 9 weight changes checked as they happened, worst 442 cycles, bound 640
+
+and 618 cycles at worst over the twelve runs, as before the ECO.
+
+<img src="runs/buyo_cfr_i2_eco1_routed.png" alt="ECO 1 on the routed derivative: new cells circled, nets routed again in cyan" width="520">
+
+ECO 1 on the routed derivative: the 46 new cells (circled) and the 145 nets
+routed again (cyan), drawn from the ECO's final DEF (run 63's, which run 65 rebuilt byte for byte) by `make BLOCK=buyo_cfr_i2_eco1
+eco-picture`; other cells and wires are hidden. Zoomed views of the two
+combiners are in `runs/buyo_cfr_i2_eco1_routed_zoom*.png`.
 
 ## Release 1.1
 
@@ -171,6 +255,19 @@ two iterations in [runs/loop_cases.rst](runs/loop_cases.rst) and the views in
 
 ## Open and estimated
 
+- ECO 1: no whole `make i2-signoff` has yet run uninterrupted at the
+  release's build scripts. Run 65 stopped on the abstract comparison's make
+  rule after the ECO's sign-off had passed, and its last five checks ran
+  after the fix on the same build (above). At one place a new wire keeps the
+  technology's spacing but not the clock tree's wider rule beside a clock
+  wire, which the route holds as it is (router warning DRT-9933). The review's
+  expectation that hold can only improve did not hold at two ends: iteration
+  2's `y_sat` went from +65.1 to +47.0 ps at FF and `store_word[4]` from
+  +61.3 to +47.1 ps, over the new paths from registers
+  ([runs/eco1.rst](runs/eco1.rst)). Sign-off's mutant draw reached none of
+  the ECO's lines, so `make BLOCK=buyo_cfr_i2_eco1 eco1-mutant-demo` shows
+  the bench failing without the flag's term and without the clip.
+
 - The derivative's placement before the clock tree misses by 57.0 ps
   (8% of the period, against about 5% aimed at), on detector 1's peak
   comparison, which the placer splits across the die; the repair after the
@@ -251,6 +348,10 @@ routing and GDS with the same project checks, the exception check,
 sign-off's early checks, the abstract check of its views with its demo,
 and the equivalence check of its hand-off netlist against the RTL at two
 iterations.
+CI then runs ECO 1 on the derivative's routed database: the patched model's
+tests and cases, the function's sign-off and the mutant demo on the patched
+RTL, the layout script, sign-off's early checks on its DEF and the
+equivalence check of its hand-off netlist against the patched RTL.
 `make signoff` builds the whole flow to GDS and the scan-shift simulation,
 runs the full sign-off, then builds every hand-off view from sign-off's
 extraction with the constraints for each mode and corner, checks them (the
@@ -258,7 +359,9 @@ abstract and hand-off constraint checks, the views' timing against that run
 and the top-level read, with their demos, and the equivalence check) and
 reports the register-file read paths and the worst ten setup and hold
 endpoints with sign-off's parasitics; it runs outside CI. `make i2-signoff`
-does the same for the derivative, with its whole run on four cores. On a
+does the same for the derivative, with its whole run on four cores, and then
+for ECO 1 on it, with the ECO's slack report (`eco-paths`) and the
+comparison of its abstract with the derivative's (`eco-abstract`). On a
 machine of 47 GB, run one whole sign-off at a time, or give each `-j 4`
 (`make signoff SIGNOFF_RUN_JOBS="-j 4"`): two at full width ran out of
 memory. `make help` lists the stages
@@ -289,7 +392,8 @@ The project needs these installed tools:
 | `model/` | bit-exact reference model, its tests, and the generator of `tests/cases/` |
 | `tests/cases/` | the bench's cases (generated), and bad inputs of the project's checks in `checks/` |
 | `tests/cases_i2/` | the derivative's cases at two iterations (generated) |
-| `designs/` | the derivative's design file |
+| `designs/` | the design files of the derivative and of its ECO 1 |
+| `eco/` | functional ECO 1: patches of RTL, model, cases and bench, the layout script and its make rules |
 | `constraints/` | SDC for the functional and shift modes and for the flow |
 | `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts and settings |
 | `scripts/` | the project's own checks, outline and pictures |
