@@ -14,9 +14,12 @@ EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
 # The views' netlist, under the block's cell name (a functional ECO keeps its
 # base block's). VIEW_DIR is set after this file is read, so its folder is
 # named here. The RTL's top stays buyo_cfr.
-EQ_CELL = $(or $(ECO_BASE),$(BLOCK))
+EQ_CELL = $(VIEW_NAME)
 EQ_NETLIST = $(FLOW_DIR)/views/$(EQ_CELL).v
 EQ_REF_TOP = buyo_cfr
+# The synthesis stages guide the check; a build with inferred clock gates
+# gives its hints instead, and the check takes the gates as enables.
+EQ_HINTS = $(if $(SYNTH_GATE_BITS),hints,stages)
 EQ_THREADS ?= $(FLOW_THREADS)
 EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
@@ -33,9 +36,10 @@ equivalence: $(EQ_NETLIST) tools/eqcheck.job scripts/drop_ports.py
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || (tail -20 $(EQ_DIR)/ref.log; exit 1)
 	$(PYTHON) scripts/drop_ports.py $(EQ_NETLIST) scan_out -o $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/$(EQ_HINTS) $(EQ_DIR)/in/$(EQ_HINTS)
 	sed -e "/^#/d" -e "s|@LIBS@|$(EQ_LIST)|" -e "s|@REF_TOP@|$(EQ_REF_TOP)|" -e "s|@NETLIST_TOP@|$(EQ_CELL)|" \
 	  $(if $(EQ_THREADS),-e "s/^threads: .*/threads: $(EQ_THREADS)/") \
+	  $(if $(SYNTH_GATE_BITS),-e "s|^hints: .*|hints: ['in/$(EQ_HINTS)']\nclock_gates: as_enables|") \
 	  tools/eqcheck.job > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -15 eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0

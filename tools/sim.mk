@@ -46,7 +46,7 @@ bench_plusargs = $(filter-out $(1),$(subst |, ,$(filter $(1)|%,$(BENCH_ENTRIES))
 BENCH_ITERATIONS := $(or $(patsubst CFR_ITERATIONS=%,%,$(filter CFR_ITERATIONS=%,$(RTL_DEFINES))),1)
 
 VERILATOR_DIR := $(SIM_BUILD)/verilator
-POPPY_DIR := $(SIM_BUILD)/poppy
+FOUR_STATE_DIR := $(SIM_BUILD)/poppy
 XPROP_DIR := $(SIM_BUILD)/xprop
 
 .PHONY: bench bench-cases bench-four-state bench-loop-demo bench-loop-count-demo xprop xprop-demo sim-force
@@ -141,15 +141,15 @@ bench-loop-count-demo: $(VERILATOR_DIR)/bench
 	echo "bench-loop-count-demo: the count failed on a change that never reached the output, as it must"
 
 # Poppy, in four states
-$(POPPY_DIR)/%.run: $(RTL_FILES) $(BENCH_FILES) sim-force
+$(FOUR_STATE_DIR)/%.run: $(RTL_FILES) $(BENCH_FILES) sim-force
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
-	@mkdir -p $(POPPY_DIR)
-	$(call bench_run,$(POPPY_DIR)/$*,poppy sim -nospecify $(addprefix -I,$(RTL_INCLUDES)) $(addprefix -D,$(RTL_DEFINES)) \
-	  $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --cache $(POPPY_DIR)/cache \
+	@mkdir -p $(FOUR_STATE_DIR)
+	$(call bench_run,$(FOUR_STATE_DIR)/$*,poppy sim -nospecify $(addprefix -I,$(RTL_INCLUDES)) $(addprefix -D,$(RTL_DEFINES)) \
+	  $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --cache $(FOUR_STATE_DIR)/cache \
 	  $(call bench_plusargs,$*) +period_ns=$(PERIOD_NS))
 
-bench-four-state: $(addprefix $(POPPY_DIR)/,$(addsuffix .run,$(BENCH_RUNS)))
-	$(call bench_summary,$(POPPY_DIR))
+bench-four-state: $(addprefix $(FOUR_STATE_DIR)/,$(addsuffix .run,$(BENCH_RUNS)))
+	$(call bench_summary,$(FOUR_STATE_DIR))
 
 # Four-state reset check. Poppy exits 1 on the check's errors.
 xprop_run = poppy sim -nospecify $(addprefix -I,$(RTL_INCLUDES)) $(addprefix -D,$(RTL_DEFINES)) $(SIM_MODELS) $(1) tb/xprop_tb.sv \

@@ -15,9 +15,20 @@ SIDE_THREADS = 4
 SYNTH_VT ?= LVT
 SYNTH_SDC = constraints/flow.sdc
 
+# The low-power build infers clock gates from the RTL's enables, for sets of
+# eight bits or more and at most 32 bits behind a gate (synth_lp.tcl); every
+# other block keeps synth.tcl.
+ifeq ($(BLOCK),buyo_cfr_i2_lp)
+SYNTH_SCRIPT = tools/synth_lp.tcl
+SYNTH_GATE_BITS = 8:32
+else
+SYNTH_SCRIPT = tools/synth.tcl
+endif
+
 $(SYNTH_DIR)/buyo_cfr.v: $(FLOW_STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
-	RTL_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(SYNTH_DIR) buyo_cfr $(SYNTH_SDC) "$(SYNTH_VT)" $(RTL_FILES) \
+	RTL_DEFINES="$(RTL_DEFINES)" SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) \
+	  gatesyn $(SYNTH_SCRIPT) $(SYNTH_DIR) buyo_cfr $(SYNTH_SDC) "$(SYNTH_VT)" $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-6]" $(SYNTH_DIR)/synth.log | cut -c1-300
 
@@ -32,8 +43,8 @@ PNR_SCRIPT = $(PNR_EXE) -threads $(SIDE_THREADS) -exit
 
 # What decides a stage's result beyond the flow's own files: the synthesis
 # script, and the command lines themselves
-SYNTH_TOOL_FILES = tools/synth.tcl
-SYNTH_SETTINGS = gatesyn $(SYNTH_VT)$(if $(RTL_DEFINES), $(RTL_DEFINES))
+SYNTH_TOOL_FILES = $(SYNTH_SCRIPT)
+SYNTH_SETTINGS = gatesyn $(SYNTH_VT)$(if $(RTL_DEFINES), $(RTL_DEFINES))$(if $(SYNTH_GATE_BITS), gates $(SYNTH_GATE_BITS))
 FLOW_SETTINGS = $(ORFS_MAKE)
 
 # Repair settings of the stages after placement (tools/repair.tcl), which the
