@@ -86,7 +86,7 @@ endif
 
 $(VERILATOR_DIR)/bench: $(BENCH_FILES)
 $(addprefix $(VERILATOR_DIR)/,$(addsuffix .run,$(BENCH_RUNS))) bench-loop-demo: $(ECO1_STAMPS)/cases.sha
-$(addprefix $(POPPY_DIR)/,$(addsuffix .run,$(BENCH_RUNS))): $(BENCH_FILES) $(ECO1_STAMPS)/cases.sha
+$(addprefix $(FOUR_STATE_DIR)/,$(addsuffix .run,$(BENCH_RUNS))): $(BENCH_FILES) $(ECO1_STAMPS)/cases.sha
 xprop xprop-demo $(FLOW_STAMPS)/synth.sha equivalence: $(ECO1_STAMPS)/source.done
 function: $(ECO1_STAMPS)/cases.sha
 

@@ -38,13 +38,24 @@ proc worst {args} {
   return [lindex [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $paths] 0]
 }
 
-set read [worst -from [concat $words $selects]]
+# Read data counts only paths that end in a lane's operand register; the
+# word registers' scan paths end at scan outputs and are no read.
+set lane_words {}
+foreach cell [all_registers -cells] {
+  if {[string match {g_iter*.u_iteration.g_lane*.u_lane.word*} [get_full_name $cell]]} {
+    lappend lane_words $cell
+  }
+}
+if {[llength $lane_words] == 0} {
+  error "rf_read_paths: no lane operand registers found"
+}
+set read [worst -from [concat $words $selects] -to $lane_words]
 set address [worst -to $selects]
 set block [worst]
 
 set out [open $::env(REPORT_FILE) w]
 puts $out "register file: [llength $words] word registers, [llength $selects] select registers"
-foreach {label path} [list "read data (word and select registers onward)" $read \
+foreach {label path} [list "read data (word and select registers to a lane)" $read \
                           "read address (into the select registers)" $address \
                           "whole block" $block] {
   puts $out [format "%-46s slack %6.1f ps  %s -> %s" $label [sta::time_sta_ui [$path slack]] \
@@ -80,7 +91,7 @@ for {set next 1} {[llength [set inputs [registers_matching "g_iter\\\[$next\\\].
 }
 close $out
 
-report_checks -path_delay max -from [concat $words $selects] -format full_clock_expanded \
+report_checks -path_delay max -from [concat $words $selects] -to $lane_words -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 >> $::env(REPORT_FILE)
 
 # Both read paths must close in the one cycle.
