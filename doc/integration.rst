@@ -641,13 +641,16 @@ What changes for the top:
 - ``ID`` reads 0xCF120012: bits [7:4] hold the revision, 1 after the ECO and
   0 in releases 1.0 and 1.1, so software can tell the blocks apart.
 - The timing figures of the views are the ECO's own (below). The ports'
-  budgets and the constraints are unchanged.
+  budgets are unchanged, but the port delays in the ECO's hand-off
+  constraints differ from release 1.1's by up to 1.0 ps, because they count
+  from another reference flip-flop (below). Take them from the ECO's files.
 
 What does not change: the outline, every pin's shape, layer and position,
 the power pins, the abstract (``make i2-eco1-views`` compares the ECO's LEF
 with release 1.1's byte for byte: sha256 72d2ac2954a102fb... for both, run 65), latency, loop, packets
-and every other register. No cell of release 1.1 moved, and the clock tree
-is the same (sign-off's frozen check).
+and every other register. No cell of release 1.1 moved, and the clock
+tree's cells and wires are the same (sign-off's frozen check). Its extracted
+load is not (below).
 
 The figures below are run 65's, in which ``make i2-signoff`` rebuilt the
 derivative byte for byte and made the ECO on it.
@@ -673,7 +676,26 @@ Hand-off netlist against RTL       proved                    proved (patched RTL
 
 The read of the ECO's views at a small top (``make top-read`` in
 ``BLOCK=buyo_cfr_i2_eco1``) met every port group at SS and FF in both modes.
-Its thinnest figure is the hold at FF into the registers right at the
-``out_*`` pins, 1.0 ps less than on release 1.1's views. The ECO adds no cell
-on a path to those pins. The difference comes with the timing model written
-from the ECO's own extraction and was not traced further.
+Its thinnest figure is the hold at FF into the registers at the ``out_*``
+pins, 8.3 ps against 9.3 ps on release 1.1's views. The block's
+clock-to-output on those pins did not move (212.4 ps on ``out_i[2]`` in both
+FF models). The change is in the clock arrival that the hand-off constraints
+count from, which the read also gives the neighbours' registers.
+
+One of the ECO's new nets (``eco1_c0_q_min_out``) runs on M6 beside the
+lanes' gated clock trunk (``_2520_``, behind ``u_frame.u_gate_frame``) for
+about 23 um at the layer's minimum spacing, where the trunk's non-default
+rule asks for twice that, and 10.5 um beside one of its branches. The
+trunk's wires are unchanged, but the extraction gives it 1.35 fF more (9.53
+to 10.87 fF, 2.60 fF of it coupling to the new net), so the 3,294 lane
+registers of both iterations are clocked 0.9 to 1.8 ps later at FF. The mean
+arrival over all registers moves from 177.50 to 177.67 ps, and the
+flip-flop nearest it is another one (``u_packet.g_queue[11].entry_word[35]``
+for ``u_store.region_energy[0][0][3]``), whose early and late arrivals lie
+further apart (27.2 against 25.7 ps). Neither register's own arrival changed.
+The constraints therefore count from 164.1 and 191.3 ps instead of 164.7 and
+190.3 ps, and every port group's hold at FF moves by 0.6 to 1.0 ps. Read
+with release 1.1's constraints, the ECO's models give 9.3 ps again, and
+release 1.1's models with the ECO's constraints give 8.3 ps. At SS the
+reference flip-flop changed too, and ``out_*`` hold rose from 30.6 to
+31.6 ps.

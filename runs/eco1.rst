@@ -139,11 +139,13 @@ iteration 1 ``y_q[0]``      +85.5     -129.7
 Left open
 ---------
 
-- The router reports one place where a new wire keeps less than the clock
+- The router reports two places where a new wire keeps less than the clock
   tree's non-default spacing beside a clock wire, which is held as it is
-  (DRT-9933). The technology's own spacing holds there, and sign-off's
-  routing and DRC checks pass, but the clock wire's extra spacing is not
-  kept at that point.
+  (DRT-9933, "not kept at 2 places"). The technology's own spacing holds
+  there, and sign-off's routing and DRC checks pass, but the clock wire's
+  extra spacing is not kept. One of them is ``eco1_c0_q_min_out`` beside
+  the lanes' gated clock trunk, whose added coupling moved the hand-off
+  constraints' clock reference by up to 1.0 ps (integration notes).
 - The ECO's new logic is proved by the equivalence checks and exercised by
   the bench on the patched RTL. The mutant draw of sign-off reached none of
   the new lines, so the mutant demo of the flag and of the clip stands in
