@@ -21,6 +21,9 @@ CONFIG = signoff/$(BLOCK).toml
 # A functional ECO changes a released block's layout, whose cell name its
 # views keep: buyo_cfr_i2_eco1 is ECO 1 on the derivative.
 ECO_BASE = $(if $(filter buyo_cfr_i2_eco1,$(BLOCK)),buyo_cfr_i2)
+# The cell name of the views: a functional ECO keeps its base block's, and
+# the low-power layout buyo_cfr_i2_lp stands in for buyo_cfr_i2 at the top.
+VIEW_NAME = $(or $(ECO_BASE),$(if $(filter buyo_cfr_i2_lp,$(BLOCK)),buyo_cfr_i2),$(BLOCK))
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 # NAME=VALUE for each of the design file's defines
 RTL_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_JSON))
@@ -35,6 +38,7 @@ include tools/sim.mk
 include flow/scan.mk
 include flow/top.mk
 include eco/eco1.mk
+include lp/lp.mk
 
 .PHONY: help test test-release test-derivative release-test derivative-test eco-test function early signoff
 
@@ -134,6 +138,28 @@ eco1-views:
 	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 views eco-abstract
 
 # Timing exceptions of the sign-off constraints: only the reset bound
+# Synthesized netlists of the frozen releases (1.0, 1.1 and ECO 1's patched
+# reference) against the sums recorded at their release
+.PHONY: frozen-netlist frozen-netlist-demo
+FROZEN_SUMS = tests/frozen_netlists.sha256
+FROZEN_DEMO_DIR = $(BUILD_DIR)/frozen_demo
+
+frozen-netlist: $(SYNTH_DIR)/buyo_cfr.v
+	@grep -q "  $(SYNTH_DIR)/buyo_cfr.v$$" $(FROZEN_SUMS) || { echo "$(FROZEN_SUMS) holds no sum for $(SYNTH_DIR)/buyo_cfr.v"; exit 1; }
+	grep "  $(SYNTH_DIR)/buyo_cfr.v$$" $(FROZEN_SUMS) | sha256sum --check --strict -
+
+# The same check on a copy of the netlist with one cell's drive changed;
+# passes only when the check fails.
+frozen-netlist-demo: $(SYNTH_DIR)/buyo_cfr.v
+	mkdir -p $(FROZEN_DEMO_DIR)
+	sed '0,/BUFx2_ASAP7_75t_L/s//BUFx3_ASAP7_75t_L/' $< > $(FROZEN_DEMO_DIR)/buyo_cfr.v
+	@cmp -s $< $(FROZEN_DEMO_DIR)/buyo_cfr.v && { echo "frozen-netlist-demo: the copy was not changed"; exit 1; }; \
+	grep "  $(SYNTH_DIR)/buyo_cfr.v$$" $(FROZEN_SUMS) | sed 's|  .*|  $(FROZEN_DEMO_DIR)/buyo_cfr.v|' > $(FROZEN_DEMO_DIR)/sums; \
+	if sha256sum --check --strict $(FROZEN_DEMO_DIR)/sums; then \
+	  echo "frozen-netlist-demo: the check passed a changed netlist"; exit 1; \
+	fi; \
+	echo "frozen-netlist-demo: the check failed on the changed netlist, as it must"
+
 .PHONY: exceptions exceptions-demo rf-read-paths worst-paths
 exceptions:
 	$(PYTHON) scripts/check_exceptions.py constraints/func.sdc constraints/shift.sdc

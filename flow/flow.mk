@@ -160,7 +160,7 @@ endif
 # own, from the functional constraints without their port drivers, which a
 # timing model would count into every arc.
 VIEW_DIR = $(FLOW_DIR)/views
-VIEW_CELL = $(or $(ECO_BASE),$(BLOCK))
+VIEW_CELL = $(VIEW_NAME)
 LAYOUT_TOP = buyo_cfr
 VIEW_CORNERS = slow fast
 corner_tag = $(if $(filter slow,$(1)),SS,FF)
