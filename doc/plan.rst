@@ -811,3 +811,55 @@ outside placement blockages and fences. Only those fill cells are removed
 lose their wires and are routed again, while every other net is held as
 special wiring, so the router leaves it as it is. The script fails if the
 route changes any other net or moves any cell.
+
+Low-power build
+---------------
+
+``buyo_cfr_i2_lp`` (release 1.3) is release 1.2's function in a new layout
+that is cheaper to clock. Its RTL is the frozen RTL with ECO 1's patch and
+then ``lp/lp_rtl.patch``, which gives enables to the control path's registers
+that loaded every cycle while nothing read them. Synthesis turns each enable
+written in the RTL, and each one that release 1.2 already had, into a clock
+gate (the ICG cell that ``cfr_clock_gate`` uses) for sets of 8 bits or more,
+with at most 32 bits behind one gate. It adds no hold of its own, so every
+register of the netlist pairs with its RTL register.
+
+Every port behaves cycle for cycle as in release 1.2, and ``ID`` still reads
+0xCF120012. A gated register holds only where nothing reads it before it next
+loads, or where it would load its own value. Edges count from the closing
+word ``e`` as in `Update`_; a build loads ``build_start`` at ``e + 81`` and
+writes its last register-file word at ``e + 155``.
+
+=====================  =================  =====  ==============================================
+Module                 Enable             Bits   Open
+=====================  =================  =====  ==============================================
+``u_builder``          ``gate_pipeline``  2,120  from the first read request of a build to its
+                                                 last register-file write (73 cycles), and in
+                                                 reset
+``u_adapter``          ``gate_update``    671    while ``update_running`` (``e + 3`` to the swap,
+                                                 or to ``e + 180`` with no build), and in reset
+``u_adapter``          ``gate_stages``    540    the multiplier's stages, with ``gate_update``
+``u_adapter``          ``gate_event``     38     the cycle of an allocation in either iteration
+``u_adapter``          ``gate_collect``   136    two cycles after an allocation, the restart
+                                                 after a close, and reset
+``u_packet``           ``gate_command``   117    the cycle after a packet word is accepted
+``u_packet``           ``gate_queue``     70     a push into the output queue
+``u_packet``           ``gate_counters``  144    a counted event, and reset
+``u_store``            ``gate_request``   55     a builder tap request or a pulse write
+=====================  =================  =====  ==============================================
+
+The builder pipeline and the adapter's schedule stay open in reset because
+the register file loads ``rf_wr_data`` into every word while ``rst`` is high,
+so the pipeline must flush to zero as in release 1.2. ``gate_collect`` and
+``gate_counters`` close only when the next value equals the held one.
+
+Left ungated: the store's ``sram_word`` (256 bits, which loads exactly at the
+edge after each SRAM read, and no register of the store marks that cycle),
+the frame's threshold squares (192 bits, read every frame), and the packet
+and sample input registers, whose only enables are the ``pkt_in_valid`` and
+``in_valid`` ports.
+
+A gate that opens more often than it must changes no port, so the testbench
+alone cannot see it. ``lp/gate_windows.sv`` is bound to the RTL in the new
+level's bench and fails a run when a gate's enable is high outside the window
+above.
