@@ -32,6 +32,11 @@ export BLOCK
 i2-%:
 	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2 $*
 
+# `make i2lp-TARGET` makes TARGET for the derivative's low-power layout
+# buyo_cfr_i2_lp (release 1.3), in build/buyo_cfr_i2_lp.
+i2lp-%:
+	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_lp $*
+
 include flow/flow.mk
 include model/model.mk
 include tools/sim.mk
@@ -43,8 +48,11 @@ include lp/lp.mk
 .PHONY: help test test-release test-derivative release-test derivative-test eco-test function early signoff
 
 help:
-	@echo "make test        what CI runs: both blocks side by side (release-test and derivative-test)"
+	@echo "make test        what CI runs: the three blocks side by side (release-test, derivative-test, lp-test)"
 	@echo "make i2-TARGET   TARGET for the two-iteration derivative buyo_cfr_i2, in build/buyo_cfr_i2"
+	@echo "make i2lp-TARGET TARGET for the derivative's low-power layout buyo_cfr_i2_lp, in build/buyo_cfr_i2_lp"
+	@echo "make power-census   power by module and cell class, flip-flops by clocking, cells that layout added"
+	@echo "make frozen-netlist  the synthesized netlist against its release's sum | frozen-netlist-demo"
 	@echo "make function    sign-off of lock, design, bench, coverage and mutants"
 	@echo "make synth | floorplan | place | cts | grt | route | final | views   flow stages"
 	@echo "make checks      floorplan, lane, scan, routed-track, clock, SLVT and cell-count checks"
@@ -80,10 +88,10 @@ EARLY_DEF = $(if $(ECO_BASE),$(ROUTED_DEF),$(PLACED_DEF))
 early: $(EARLY_DEF)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_JOBS) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
 
-# CI: both blocks side by side, each on its own thread share with its steps
-# in order, and each block's output kept together
+# CI: the three blocks side by side, each on its own thread share with its
+# steps in order, and each block's output kept together
 test:
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse test-release test-derivative
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse test-release test-derivative test-lp
 
 test-release:
 	$(MAKE) --no-print-directory -j 1 BLOCK=buyo_cfr release-test
@@ -91,20 +99,30 @@ test-release:
 test-derivative:
 	$(MAKE) --no-print-directory -j 1 BLOCK=buyo_cfr_i2 derivative-test
 
+test-lp:
+	$(MAKE) --no-print-directory -j 1 BLOCK=buyo_cfr_i2_lp lp-test
+
 release-test: model-test check-cases bench bench-loop-demo bench-loop-count-demo xprop xprop-demo function checks \
-  check-floorplan-demo exceptions exceptions-demo early equivalence check-abstract-demo
+  check-floorplan-demo exceptions exceptions-demo early equivalence check-abstract-demo frozen-netlist frozen-netlist-demo
 
 # The derivative through detailed routing and its checks, its views'
 # abstract check with its demo, and the equivalence check of its hand-off
 # netlist; then ECO 1 on it.
 derivative-test: bench bench-loop-demo bench-loop-count-demo xprop function checks exceptions early \
-  check-abstract-demo equivalence
+  check-abstract-demo equivalence frozen-netlist
 	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 eco-test
 
 # ECO 1: the patched model's tests and cases, the function's sign-off and the
 # mutant demo on the patched RTL, the ECO on the routed database, sign-off's
 # early checks on its DEF, and the equivalence check of its hand-off netlist
-eco-test: eco1-model-test eco1-cases-diff function eco1-mutant-demo final early equivalence
+eco-test: eco1-model-test eco1-cases-diff function eco1-mutant-demo final early equivalence frozen-netlist
+
+# The low-power layout: release 1.2's bench with the gate-window check and
+# its demo, the four-state reset check, the function's sign-off, the flow
+# through detailed routing and its checks, sign-off's early checks, the
+# views' abstract check with its demo, and the equivalence check of the
+# hand-off netlist against the new RTL
+lp-test: bench lp-window-check lp-window-demo xprop function checks exceptions early check-abstract-demo equivalence
 
 # The whole sign-off, then the hand-off views from sign-off's own extraction
 # and their checks, which compare the views' timing with that run's. The
@@ -115,6 +133,9 @@ eco-test: eco1-model-test eco1-cases-diff function eco1-mutant-demo final early 
 ifeq ($(BLOCK),buyo_cfr)
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions
 SIGNOFF_RUN_JOBS =
+else ifeq ($(BLOCK),buyo_cfr_i2_lp)
+SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop lp-window-check lp-window-demo
+SIGNOFF_RUN_JOBS = -j 4
 else ifeq ($(ECO_BASE),)
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop
 SIGNOFF_RUN_JOBS = -j 4
@@ -123,7 +144,7 @@ SIGNOFF_CHECKS = eco1-cases-diff eco1-mutant-demo final synth scan-sim scan-sim-
 SIGNOFF_RUN_JOBS = -j 4
 endif
 HANDOFF_CHECKS = views check-abstract-demo check-handoff-demo views-timing views-timing-demo top-read top-read-demo \
-  $(if $(ECO_BASE),eco-abstract eco-paths)
+  $(if $(ECO_BASE),eco-abstract eco-paths) $(if $(filter buyo_cfr_i2_lp,$(BLOCK)),lp-abstract power-census)
 
 signoff: $(SIGNOFF_CHECKS)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/full
@@ -138,6 +159,17 @@ eco1-views:
 	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 views eco-abstract
 
 # Timing exceptions of the sign-off constraints: only the reset bound
+# Power by module and cell class, flip-flops by clocking, the clock tree by
+# the module it clocks, and the cells that layout added, from the last whole
+# sign-off run's power table
+.PHONY: power-census
+POWER_CENSUS = $(FLOW_DIR)/power_census.txt
+power-census: $(SIGNOFF_OUT)/full/power/instances.tsv $(ROUTED_DEF) scripts/power_census.py
+	$(PYTHON) scripts/power_census.py --power $(SIGNOFF_OUT)/full/power/instances.tsv --def $(ROUTED_DEF) \
+	  --netlist $(SYNTH_DIR)/buyo_cfr.v > $(POWER_CENSUS).new
+	mv $(POWER_CENSUS).new $(POWER_CENSUS)
+	head -16 $(POWER_CENSUS)
+
 # Synthesized netlists of the frozen releases (1.0, 1.1 and ECO 1's patched
 # reference) against the sums recorded at their release
 .PHONY: frozen-netlist frozen-netlist-demo

@@ -10,3 +10,14 @@ override export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/lp_floorplan.tcl
 # After the tree, each scan chain is stitched again in the order of its clock
 # leaves before the repair (flow/lp_post_cts.tcl).
 override export POST_CTS_TCL = $(FLOW_SCRIPTS)/lp_post_cts.tcl
+
+# Four clock gates to a scan enable leaf buffer (flow/lp_pre_cts.tcl)
+override export PRE_CTS_TCL = $(FLOW_SCRIPTS)/lp_pre_cts.tcl
+
+# The flow's constraints with 100 ps less on scan_en (constraints/flow_lp.sdc)
+override export SDC_FILE = $(PROJECT_ROOT)/constraints/flow_lp.sdc
+override export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/flow_lp.sdc
+
+# A setup ECO on the routed wires ahead of the hold ECO
+# (flow/lp_post_detail_route.tcl)
+override export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lp_post_detail_route.tcl

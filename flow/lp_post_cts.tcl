@@ -86,28 +86,20 @@ proc scan_order_by_clock_leaf {} {
     }
     incr ordered [llength $chain_flops]
 
-    # The old last flip-flop's QN drives the scan output's buffer, maybe
-    # through buffers that placement added; the first of them moves to the
-    # new last flip-flop.
+    # The scan output's buffer hangs on the old last flip-flop's QN, maybe
+    # behind buffers that placement added for that net's other loads. It
+    # moves to the new last flip-flop; those buffers keep their other loads.
     set last [lindex $chain_flops end]
-    set out_net [[$last findITerm QN] getNet]
     set end_buffer [$block findInst "scan_out_buffer_$chain"]
     if {$end_buffer eq "NULL"} {
       error "scan order: no scan_out_buffer_$chain"
     }
     set buffer_input [$end_buffer findITerm A]
-    for {set depth 0} {[$buffer_input getNet] ne $out_net} {incr depth} {
-      set driver ""
-      foreach iterm [[$buffer_input getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![scan_order_is_repeater $driver] || $depth > 16} {
-        error "scan order: chain $chain does not end at scan_out_buffer_$chain"
-      }
-      set buffer_input [$driver findITerm A]
+    set source [scan_order_source [$buffer_input getNet]]
+    if {[lindex $source 0] ne "flop" || [lindex $source 1] ne $last} {
+      error "scan order: chain $chain does not end at scan_out_buffer_$chain"
     }
+    set out_net [$buffer_input getNet]
 
     # Leaves in the order that the chain first reaches them
     set leaves {}
@@ -149,6 +141,11 @@ proc scan_order_by_clock_leaf {} {
       }
     }
     if {$out_net ne $net} {
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal] && [scan_order_is_repeater [$iterm getInst]]} {
+          lappend repeaters [$iterm getInst]
+        }
+      }
       $buffer_input disconnect
       $buffer_input connect $net
     }

@@ -13,7 +13,7 @@ LP_COPIES = $(addprefix $(LP_SRC)/,$(LP_SOURCES))
 LP_CASES = build/buyo_cfr_i2_eco1/src/tests/cases_i2
 LP_SIM_JOBS = 4
 
-.PHONY: lp-force lp-source lp-cases
+.PHONY: lp-force lp-source lp-cases lp-abstract
 lp-force:
 
 ifeq ($(BLOCK),$(LP_BLOCK))
@@ -58,9 +58,20 @@ $(addprefix $(FOUR_STATE_DIR)/,$(addsuffix .run,$(BENCH_RUNS))): $(BENCH_FILES) 
 xprop xprop-demo $(FLOW_STAMPS)/synth.sha equivalence: $(LP_STAMPS)/source.done
 function: lp-cases $(LP_STAMPS)/source.done
 
+# The abstract against release 1.2's (ECO 1's views, which keep release
+# 1.1's), byte for byte
+LP_BASE_LEF = build/buyo_cfr_i2_eco1/flow/views/buyo_cfr_i2.lef
+lp-abstract: $(VIEW_DIR)/$(VIEW_CELL).lef
+	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 $(LP_BASE_LEF)
+	@if cmp $(LP_BASE_LEF) $(VIEW_DIR)/$(VIEW_CELL).lef; then \
+	  echo "lp-abstract: $(VIEW_DIR)/$(VIEW_CELL).lef equals $(LP_BASE_LEF) ($$(sha256sum < $(LP_BASE_LEF) | cut -c1-16))"; \
+	else \
+	  diff $(LP_BASE_LEF) $(VIEW_DIR)/$(VIEW_CELL).lef | head -20; echo "lp-abstract: the abstracts differ"; exit 1; \
+	fi
+
 else
 
-lp-source lp-cases:
+lp-source lp-cases lp-abstract:
 	$(MAKE) --no-print-directory BLOCK=$(LP_BLOCK) $@
 
 endif
@@ -68,8 +79,9 @@ endif
 # The low-power layout's own hooks, and the derivative's settings that its
 # flow file includes
 ifeq ($(BLOCK),$(LP_BLOCK))
-FLOORPLAN_INPUTS += flow/buyo_cfr_i2.mk flow/lp_floorplan.tcl
-CTS_INPUTS += flow/lp_post_cts.tcl
+FLOORPLAN_INPUTS += flow/buyo_cfr_i2.mk flow/lp_floorplan.tcl constraints/flow_lp.sdc
+CTS_INPUTS += flow/lp_pre_cts.tcl flow/lp_post_cts.tcl
+ROUTE_INPUTS += flow/lp_post_detail_route.tcl
 endif
 
 include lp/windows.mk
