@@ -117,12 +117,13 @@ derivative-test: bench bench-loop-demo bench-loop-count-demo xprop function chec
 # early checks on its DEF, and the equivalence check of its hand-off netlist
 eco-test: eco1-model-test eco1-cases-diff function eco1-mutant-demo final early equivalence frozen-netlist
 
-# The low-power layout: release 1.2's bench with the gate-window check and
-# its demo, the four-state reset check, the function's sign-off, the flow
+# The low-power layout: release 1.2's bench, the gate-window, register-select
+# and limit-operand checks with their demos, the four-state reset check, the function's sign-off, the flow
 # through detailed routing and its checks, sign-off's early checks, the
 # views' abstract check with its demo, and the equivalence check of the
 # hand-off netlist against the new RTL
-lp-test: bench lp-window-check lp-window-demo xprop function checks exceptions early check-abstract-demo equivalence
+lp-test: bench lp-window-check lp-window-demo lp-operand-check lp-operand-demo xprop function checks exceptions early \
+  check-abstract-demo equivalence
 
 # The whole sign-off, then the hand-off views from sign-off's own extraction
 # and their checks, which compare the views' timing with that run's. The
@@ -134,7 +135,8 @@ ifeq ($(BLOCK),buyo_cfr)
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions
 SIGNOFF_RUN_JOBS =
 else ifeq ($(BLOCK),buyo_cfr_i2_lp)
-SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop lp-window-check lp-window-demo
+SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop lp-window-check lp-window-demo lp-operand-check \
+  lp-operand-demo
 SIGNOFF_RUN_JOBS = -j 4
 else ifeq ($(ECO_BASE),)
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop

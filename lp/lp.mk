@@ -85,3 +85,4 @@ ROUTE_INPUTS += flow/lp_post_detail_route.tcl
 endif
 
 include lp/windows.mk
+include lp/survivors.mk

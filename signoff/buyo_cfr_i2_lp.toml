@@ -10,12 +10,15 @@ synth = "build/buyo_cfr_i2_lp/synth/buyo_cfr.v"
 def = "build/buyo_cfr_i2_lp/flow/results/asap7/buyo_cfr/base/6_final.def"
 gds = "build/buyo_cfr_i2_lp/flow/results/asap7/buyo_cfr/base/6_final.gds"
 
-# The design's bench with the gate-window check bound to the RTL: a gate open
-# outside the window that the specification gives it fails the run, which the
-# bench alone cannot see. The same runs as the design file's.
+# The design's bench with checks bound to the RTL, which the bench alone
+# cannot see: a gate open outside the window that the specification gives it,
+# a register select other than the one a word's address names, and a limit
+# operand other than EVM2_c or P_c. The same runs as the design file's. The
+# binds find no module in a mutant's flat netlist, so they count in coverage
+# only.
 [[extra_bench]]
 top = "buyo_cfr_tb"
-files = ["build/buyo_cfr_i2_lp/src/tb/buyo_cfr_tb.sv", "lp/gate_windows.sv"]
+files = ["build/buyo_cfr_i2_lp/src/tb/buyo_cfr_tb.sv", "lp/gate_windows.sv", "lp/operand_checks.sv"]
 plusargs = [
   "+test=workload +cases=build/buyo_cfr_i2_eco1/src/tests/cases_i2",
   "+test=peak_rate +cases=build/buyo_cfr_i2_eco1/src/tests/cases_i2",
@@ -30,6 +33,13 @@ plusargs = [
   "+test=bringup +cases=build/buyo_cfr_i2_eco1/src/tests/cases_i2",
   "+test=random +cases=build/buyo_cfr_i2_eco1/src/tests/cases_i2",
 ]
+
+# A weight step whose error lies just under carrier 0's limit and just over
+# carrier 1's, so that one bit of either operand turns it round
+[[extra_bench]]
+top = "buyo_cfr_tb"
+files = ["build/buyo_cfr_i2_lp/src/tb/buyo_cfr_tb.sv", "lp/gate_windows.sv", "lp/operand_checks.sv"]
+plusargs = ["+test=limit_edge +cases=build/buyo_cfr_i2_lp/cases"]
 
 [[mode]]
 name = "func"
