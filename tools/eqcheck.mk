@@ -10,7 +10,7 @@
 # in the real folder with its inputs one folder below. Only exit 0 passes;
 # 2 is no answer, which may hide a fault.
 
-EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
+EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck$(EQ_SUFFIX)
 # The views' netlist, under the block's cell name (a functional ECO keeps its
 # base block's). VIEW_DIR is set after this file is read, so its folder is
 # named here. The RTL's top stays buyo_cfr.
