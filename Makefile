@@ -123,7 +123,7 @@ eco-test: eco1-model-test eco1-cases-diff function eco1-mutant-demo final early 
 # views' abstract check with its demo, and the equivalence check of the
 # hand-off netlist against the new RTL
 lp-test: bench lp-window-check lp-window-demo lp-operand-check lp-operand-demo xprop function checks exceptions early \
-  check-abstract-demo equivalence
+  check-abstract-demo equivalence equivalence-routed
 
 # The whole sign-off, then the hand-off views from sign-off's own extraction
 # and their checks, which compare the views' timing with that run's. The
@@ -150,7 +150,8 @@ HANDOFF_CHECKS = views check-abstract-demo check-handoff-demo views-timing views
 
 signoff: $(SIGNOFF_CHECKS)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/full
-	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) rf-read-paths worst-paths equivalence
+	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) rf-read-paths worst-paths equivalence \
+	  $(if $(filter buyo_cfr_i2_lp,$(BLOCK)),equivalence-routed)
 	$(if $(filter buyo_cfr_i2,$(BLOCK)),$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 signoff)
 
 # ECO 1 on the derivative: its layout (make i2-eco1) and its views
@@ -161,6 +162,12 @@ eco1-views:
 	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 views eco-abstract
 
 # Timing exceptions of the sign-off constraints: only the reset bound
+# The routed netlist, under the layout's module name, proved against the RTL
+# as the hand-off netlist is, in a folder of its own
+.PHONY: equivalence-routed
+equivalence-routed: $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory EQ_NETLIST=$(FLOW_RESULTS)/6_final.v EQ_CELL=$(LAYOUT_TOP) EQ_SUFFIX=_routed equivalence
+
 # Power by module and cell class, flip-flops by clocking, the clock tree by
 # the module it clocks, and the cells that layout added, from the last whole
 # sign-off run's power table
