@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 set scan_enable [scan_port_net $block scan_en]
 set tied 0
 set gates 0
+set removed 0
+set old_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -34,5 +36,19 @@ foreach inst [$block getInsts] {
   $pin disconnect
   $pin connect $scan_enable
   incr tied
+
+  if {$net ne "NULL"} {
+    lappend old_nets $net
+  }
 }
-utl::info FLW 903 "Scan: $tied of $gates clock gates had their test enable tied low and now take scan_en."
+
+# The flow gives each tied pin a tie cell of its own; one that now drives
+# nothing goes.
+foreach net [lsort -unique $old_nets] {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+utl::info FLW 903 "Scan: $tied of $gates clock gates had their test enable tied low and now take scan_en; $removed tie cells removed."

@@ -81,7 +81,8 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 # of 82.2 mW, run 65), to be cut by a fifth. Cell area stays at or under
 # release 1.2's.
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
 max = 36.1
 
 [[goal]]
