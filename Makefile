@@ -147,7 +147,7 @@ SIGNOFF_CHECKS = eco1-cases-diff eco1-mutant-demo final synth scan-sim scan-sim-
 SIGNOFF_RUN_JOBS = -j 4
 endif
 HANDOFF_CHECKS = views check-abstract-demo check-handoff-demo views-timing views-timing-demo top-read top-read-demo \
-  $(if $(ECO_BASE),eco-abstract eco-paths) $(if $(filter buyo_cfr_i2_lp,$(BLOCK)),lp-abstract power-census)
+  $(if $(ECO_BASE),eco-abstract eco-paths) $(if $(filter buyo_cfr_i2_lp,$(BLOCK)),lp-abstract power-census lp-gate-paths)
 
 signoff: $(SIGNOFF_CHECKS)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/full

@@ -13,7 +13,7 @@ LP_COPIES = $(addprefix $(LP_SRC)/,$(LP_SOURCES))
 LP_CASES = build/buyo_cfr_i2_eco1/src/tests/cases_i2
 LP_SIM_JOBS = 4
 
-.PHONY: lp-force lp-source lp-cases lp-abstract
+.PHONY: lp-force lp-source lp-cases lp-abstract lp-gate-paths
 lp-force:
 
 ifeq ($(BLOCK),$(LP_BLOCK))
@@ -69,9 +69,27 @@ lp-abstract: $(VIEW_DIR)/$(VIEW_CELL).lef
 	  diff $(LP_BASE_LEF) $(VIEW_DIR)/$(VIEW_CELL).lef | head -20; echo "lp-abstract: the abstracts differ"; exit 1; \
 	fi
 
+# Setup and hold behind the inferred gates and at their enables, in both
+# modes at SS and FF, with the last whole sign-off run's parasitics
+LP_GATE_PATHS_DIR = $(FLOW_DIR)/gate_paths
+lp-gate-paths: $(FLOW_RESULTS)/6_final.gds scripts/gate_paths.tcl
+	mkdir -p $(LP_GATE_PATHS_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    spef=$(SIGNOFF_OUT)/full/parasitics/$$corner.spef; \
+	    test -f $$spef || { echo "lp-gate-paths: no $$spef"; status=1; continue; }; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_NETLIST=$(FLOW_RESULTS)/6_final.v LAYOUT_SPEF=$$spef PATHS_MODE=$$mode \
+	      PATHS_CORNER=$$corner REPORT_FILE=$(LP_GATE_PATHS_DIR)/$${mode}_$$corner.txt \
+	      openroad -no_init -threads $(SIDE_THREADS) -exit scripts/gate_paths.tcl \
+	      > $(LP_GATE_PATHS_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    cat $(LP_GATE_PATHS_DIR)/$${mode}_$$corner.txt || status=1; tail -n 1 $(LP_GATE_PATHS_DIR)/$${mode}_$$corner.log; \
+	  done; \
+	done; test $$status -eq 0
+
 else
 
-lp-source lp-cases lp-abstract:
+lp-source lp-cases lp-abstract lp-gate-paths:
 	$(MAKE) --no-print-directory BLOCK=$(LP_BLOCK) $@
 
 endif
