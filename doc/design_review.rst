@@ -228,3 +228,45 @@ E5     low       A GDS written on a later day carries new    Releases are compar
                  rebuilt release fails with the same         where it must be compared.
                  layout.
 =====  ========  ==========================================  ==========================================  ================================
+
+Power recovery on the derivative
+--------------------------------
+
+The plan of release 1.3's power recovery (``buyo_cfr_i2_lp``) was read
+against the requirements and the rest of the plan, covering ordinary
+operation, limits and mode changes, and budgets. The logic power, the goal
+(9.0 mW to save), the idle clocking of the control path (about 11 mW, of
+which gates alone could take about 8.6 mW, so the goal also needs the
+quieter clock tree), the cell area against the die and the clock cadence
+were recomputed and found sound.
+
+=====  ========  ==========================================  ==========================================  ================================
+No.    Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ================================
+P1     high      Synthesis with a power weight holds a       Synthesis adds no hold of its own: no       the equivalence checks of the
+                 register that the RTL loads every cycle     power weight, the register policy stays     routed and hand-off netlists;
+                 (a builder stage outside a build). Its      ``keep``, and every register that holds     sign-off's equiv and rtl checks
+                 next state becomes ``en ? d : q`` against   has its enable written in the RTL, from
+                 the RTL's ``d``, and a check that pairs     which the gate is inferred.
+                 registers reports it unequal.
+P2     high      A mutant that ties a new enable to 1        ``lp/gate_windows.sv``, bound to the RTL,   ``lp-window-check`` and
+                 behaves as release 1.2 at every port, so    states each gate's window from the          ``lp-window-demo`` (every gate
+                 the locked bench cannot kill it.            specification and fails a run on a gate     tied open fails); sign-off's
+                                                             open outside it.                            extra bench
+P3     medium    Holding ``scan_en`` at 1 in shift stops     ``scan_en`` stays free in the shift         sign-off's shift timing at SS
+                 every gated clock in OpenSTA, so the        constraints, so every gate passes the       and FF
+                 flip-flops behind new gates would lose      clock.
+                 their shift hold checks.
+P4     medium    Enables added to the frozen RTL, or a       The enables come as a patch after ECO 1's   ``make frozen-netlist`` in CI
+                 shared synthesis setting, can change the    (``lp/lp_rtl.patch``); gate inference is    (and its demo); the release's
+                 frozen releases' netlists.                  a setting of the new level alone            DEF comparison
+                                                             (``tools/synth_lp.tcl``).
+P5     medium    An abstract written from routed shapes      The abstract blocks every layer in use      ``make i2lp-lp-abstract``, a
+                 would change with the new layout.           over the whole block, with a gap at each    byte comparison with release
+                                                             reserved M7 track, so it depends on the     1.2's LEF
+                                                             outline, pins and power grid alone.
+=====  ========  ==========================================  ==========================================  ================================
+
+Sign-off's mutant runs take a flat netlist, to which no checker can be
+bound, so the gate-window check does not take part in sign-off's mutant
+draw; its demo stands for P2 there.
