@@ -830,6 +830,20 @@ loads, or where it would load its own value. Edges count from the closing
 word ``e`` as in `Update`_; a build loads ``build_start`` at ``e + 81`` and
 writes its last register-file word at ``e + 155``.
 
+The groups come from sign-off's power list of release 1.2 (power analysis
+run record). A flip-flop clocked every cycle took 1.75 to 1.94 uW there, one
+behind a shut gate 0.01 uW, and these modules' flip-flops were clocked every
+cycle:
+
+=====================  ====================  ====================  =====
+Module                 Without an enable     With an enable        mW
+=====================  ====================  ====================  =====
+``u_builder``          2,066                 7                     3.94
+``u_adapter``          1,392                 1,055                 4.36
+``u_packet``           435                   994                   2.57
+``u_store``            319                   816                   3.49
+=====================  ====================  ====================  =====
+
 =====================  =================  =====  ==============================================
 Module                 Enable             Bits   Open
 =====================  =================  =====  ==============================================

@@ -25,9 +25,10 @@ file and an adaptive pulse builder, in two builds of the same RTL:
 ## Release 1.2
 
 **Release 1.2 signs off functional ECO 1 on the derivative, and keeps both
-released blocks as they were.** Chip integration asked that `out_i` and
-`out_q` never carry -32768 (0x8000), because the predistortion stage after
-the block negates its samples. In `buyo_cfr_i2` every combiner now saturates
+released blocks as they were.** The predistortion stage after the block
+negates its samples, and -32768 has no positive counterpart in s1.15, so
+`out_i` and `out_q` must never carry -32768 (0x8000) on a valid sample. In
+`buyo_cfr_i2` every combiner now saturates
 to -32767 to +32767: a result that rounds to -32768 leaves as -32767 and
 counts in `SAT_COMB_i`, in both iterations, and `ID` reads revision 1 in
 bits [7:4] (0xCF120012). Release 1.0's block and release 1.1's derivative
