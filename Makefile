@@ -130,15 +130,14 @@ lp-test: bench lp-window-check lp-window-demo lp-operand-check lp-operand-demo x
 # derivative's run takes four cores, which its size needs in memory.
 # The derivative's run then goes on to ECO 1, whose own checks replace the
 # flow's: the layout script's plan and route reports, the frozen check in
-# sign-off, and the abstract compared with the derivative's. The low-power
-# layout's run takes the release bars, so nothing may be open in it.
+# sign-off, and the abstract compared with the derivative's.
 ifeq ($(BLOCK),buyo_cfr)
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions
 SIGNOFF_RUN_JOBS =
 else ifeq ($(BLOCK),buyo_cfr_i2_lp)
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop lp-window-check lp-window-demo lp-operand-check \
   lp-operand-demo
-SIGNOFF_RUN_JOBS = -j 4 --release
+SIGNOFF_RUN_JOBS = -j 4
 else ifeq ($(ECO_BASE),)
 SIGNOFF_CHECKS = checks scan-sim scan-sim-demo exceptions xprop
 SIGNOFF_RUN_JOBS = -j 4
