@@ -22,6 +22,19 @@ file and an adaptive pulse builder, in two builds of the same RTL:
 
 <img src="runs/routed.png" alt="Routed layout of buyo_cfr" width="380"> <img src="runs/buyo_cfr_i2_placed_modules.png" alt="buyo_cfr_i2, placed by module" width="420">
 
+## Release 1.3 (not released)
+
+The low-power layout of the derivative, `buyo_cfr_i2_lp` (`make
+i2lp-TARGET`, build folder `build/buyo_cfr_i2_lp`), signs off at commit
+c4e2119: SIGNOFF PASS in run 76 and with `--release` (29 checks), logic
+power 31.92 mW against the goal of 36.1 mW (release 1.2: 45.1 mW), total
+68.98 mW at TT on the workload, cell area 18,030 um2, setup +16.0 ps (func
+SS), hold +10.7 ps (func FF), static drop 1.70 %. Its abstract is **not**
+release 1.2's (pins at other places on the same edges; `lp-abstract` fails
+in run 76), so the layout is not released and its views are not for a top.
+Runs 76 and 77 and the open items are in `runs/release_1_3.rst`; run 77
+rebuilt release 1.2 (`make i2-signoff`) byte for byte with SIGNOFF PASS.
+
 ## Release 1.2
 
 **Release 1.2 signs off functional ECO 1 on the derivative, and keeps both
