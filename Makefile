@@ -105,11 +105,12 @@ test-lp:
 release-test: model-test check-cases bench bench-loop-demo bench-loop-count-demo xprop xprop-demo function checks \
   check-floorplan-demo exceptions exceptions-demo early equivalence check-abstract-demo frozen-netlist frozen-netlist-demo
 
-# The derivative through detailed routing and its checks, its views'
-# abstract check with its demo, and the equivalence check of its hand-off
+# The derivative through detailed routing and its checks, its placed pins
+# against the kept pin file (flow/buyo_cfr_i2_pins.txt) with its demo, its
+# views' abstract check with its demo, and the equivalence check of its hand-off
 # netlist; then ECO 1 on it.
 derivative-test: bench bench-loop-demo bench-loop-count-demo xprop function checks exceptions early \
-  check-abstract-demo equivalence frozen-netlist
+  pin-file-check pin-file-demo check-abstract-demo equivalence frozen-netlist
 	$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 eco-test
 
 # ECO 1: the patched model's tests and cases, the function's sign-off and the

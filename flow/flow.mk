@@ -114,6 +114,38 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_STAMPS)/place.sha | $(FLOW_RESULTS)/2_floorp
 	$(ORFS_MAKE) do-place
 	test -f $@
 
+# Pin file: the signal pin shapes of the placed layout (scripts/pin_file.tcl).
+# The derivative's is kept as flow/buyo_cfr_i2_pins.txt, from which the
+# low-power layout places its pins; pin-file-check compares the derivative's
+# placed pins with it, and pin-file-demo shows that check failing on a copy
+# with one pin moved by one track (48 nm, clk's pin along the south edge).
+PIN_FILE = $(FLOW_DIR)/pins.txt
+PIN_FILE_KEPT = flow/buyo_cfr_i2_pins.txt
+.PHONY: pin-file pin-file-check pin-file-demo
+pin-file: $(PIN_FILE)
+
+$(PIN_FILE): $(FLOW_RESULTS)/3_place.def scripts/pin_file.tcl
+	LAYOUT_ODB=$(FLOW_RESULTS)/3_place.odb PIN_FILE=$@.new PIN_SOURCE="the placed layout of $(BLOCK)" \
+	  $(PNR_SCRIPT) scripts/pin_file.tcl > $(FLOW_DIR)/pin_file.log 2>&1 || { tail -5 $(FLOW_DIR)/pin_file.log; exit 1; }
+	mv $@.new $@
+	tail -1 $(FLOW_DIR)/pin_file.log
+
+pin_compare = if cmp $(PIN_FILE_KEPT) $(1); then echo "pin-file-check: $(1) equals $(PIN_FILE_KEPT)"; \
+  else diff $(PIN_FILE_KEPT) $(1) | head -10; echo "pin-file-check: the placed pins differ from $(PIN_FILE_KEPT)"; exit 1; fi
+
+pin-file-check: $(PIN_FILE)
+	@test "$(BLOCK)" = buyo_cfr_i2 || { echo "pin-file-check: $(PIN_FILE_KEPT) is the derivative's (BLOCK=buyo_cfr_i2)"; exit 1; }
+	@$(call pin_compare,$(PIN_FILE))
+
+pin-file-demo: $(PIN_FILE)
+	mkdir -p $(FLOW_DIR)/pin_file_demo
+	awk '$$1 == "pin" && !moved { $$5 += 48; $$7 += 48; moved = 1 } { print }' $(PIN_FILE) > $(FLOW_DIR)/pin_file_demo/pins.txt
+	@if ( $(call pin_compare,$(FLOW_DIR)/pin_file_demo/pins.txt) ) > $(FLOW_DIR)/pin_file_demo/check.log 2>&1; then \
+	  echo "pin-file-demo: the check passed a pin moved by one track"; exit 1; fi; \
+	grep "pin-file-check: the placed pins differ" $(FLOW_DIR)/pin_file_demo/check.log \
+	  || { cat $(FLOW_DIR)/pin_file_demo/check.log; echo "pin-file-demo: the check failed, but not on the pins"; exit 1; }; \
+	echo "pin-file-demo: the check failed on the moved pin, as it must"
+
 # Clock tree and the scan_en tree, with repair at both corners after them
 .PHONY: cts
 cts: $(FLOW_RESULTS)/4_cts.def
