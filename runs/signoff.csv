@@ -60,19 +60,19 @@ buyo_cfr_i2_lp,bench_iterations,2
 buyo_cfr_i2_lp,bench_latency_periods,159
 buyo_cfr_i2_lp,bench_loop_cycles,442
 buyo_cfr_i2_lp,bench_sample_msps,491.52
-buyo_cfr_i2_lp,cell_area_um2,18030.2
+buyo_cfr_i2_lp,cell_area_um2,18103.4
 buyo_cfr_i2_lp,core_area_um2,34962.8
 buyo_cfr_i2_lp,die_area_um2,36643.6
 buyo_cfr_i2_lp,excepted_endpoints,8
 buyo_cfr_i2_lp,exceptions,5
-buyo_cfr_i2_lp,hold_slack_ns,0.01069
+buyo_cfr_i2_lp,hold_slack_ns,0.009984
 buyo_cfr_i2_lp,latency_periods_per_iteration,79.5
 buyo_cfr_i2_lp,latency_spread_periods,0
-buyo_cfr_i2_lp,logic_power_mw,31.9161
+buyo_cfr_i2_lp,logic_power_mw,32.0417
 buyo_cfr_i2_lp,max_delays_ns,0.3
 buyo_cfr_i2_lp,period_ns,0.709
-buyo_cfr_i2_lp,power_mw,68.9849
-buyo_cfr_i2_lp,setup_slack_ns,0.016008
+buyo_cfr_i2_lp,power_mw,69.1151
+buyo_cfr_i2_lp,setup_slack_ns,0.012648
 buyo_cfr_i2_lp,synth_cells,96571
 buyo_cfr_i2_lp,timed_endpoints,111421
-buyo_cfr_i2_lp,wire_length_um,720199
+buyo_cfr_i2_lp,wire_length_um,735644
