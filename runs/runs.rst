@@ -182,3 +182,40 @@ timed in OpenROAD with the parasitics of ``signoff run --only parasitics``
 that run 65 rebuilt byte for byte and signed off. Release 1.0's block was
 rebuilt from a fresh clone in run 64 (the same final DEF as run 36, SIGNOFF
 PASS, release_1_2.rst).
+
+Low-power layout of the derivative (release 1.3)
+------------------------------------------------
+
+``buyo_cfr_i2_lp``: release 1.2's function with register enables and
+inferred clock gates, on release 1.1's floorplan. Runs 66 to 71 are the
+layouts of the power recovery, whose record gives each one's power, hold
+cells and cells placed; slack there is sign-off's at SS (setup) and FF
+(hold) where a whole or partial sign-off ran, and the flow's own otherwise.
+
+====  ====================================  =======  ========  ========  =====================================  ======================
+Run   What changed                          Stage    Setup SS  Hold FF   Result                                 Record
+====  ====================================  =======  ========  ========  =====================================  ======================
+66    enables in the RTL, gates of 8 to 32  final    +21.2     +8.8      logic 33.85 mW, 123,116 cells placed   power_recovery.rst
+      bits from every enable
+67    66, chains stitched again by clock    final    flow:               hold cells 19,741 to 7,152             power_recovery.rst
+      leaf after the tree                            -2.5 at
+                                                     the SE
+68    67, four gates to a scan enable leaf  final    flow:               the netlist failed the workload        power_recovery.rst
+                                                     -20.1
+69    68, scan enable branches in BUFx24    final    flow:               dropped (-47.4 at global route)        power_recovery.rst
+                                                     -18.6
+70    68 with the chain fix, the flow's     final    -6.6      +9.3      logic 32.12 mW, 111,803 cells          power_recovery.rst
+      scan_en budget 100 ps shorter
+71    70 and a setup ECO on the routed      final    +3.3      --        111,806 cells                          power_recovery.rst
+      wires (flow's figure)
+76    71 from a fresh clone, whole          final    +16.0     +10.7     SIGNOFF PASS, logic 31.92 mW; pins     release_1_3.rst
+      sign-off                                                           not release 1.1's, abstract differs
+79    pins placed and fixed from release    final    +12.6     +10.0     SIGNOFF PASS, logic 32.04 mW;          release_1_3.rst
+      1.1's floorplan; fresh clone                                       abstract equal to release 1.2's
+====  ====================================  =======  ========  ========  =====================================  ======================
+
+Run 79's placement, with the pins where release 1.1 has them, misses by
+201.2 ps before the tree (allocator of iteration 1 into the register file's
+port-1 selects); the repair after the tree closes it. Its final DEF
+(249578fb...) is the same in run 79, in a layout of the same commit in the
+working build, and in CI on a clean clone of that commit.
