@@ -699,3 +699,95 @@ with release 1.1's constraints, the ECO's models give 9.3 ps again, and
 release 1.1's models with the ECO's constraints give 8.3 ps. At SS the
 reference flip-flop changed too, and ``out_*`` hold rose from 30.6 to
 31.6 ps.
+
+Low-power layout (release 1.3)
+------------------------------
+
+Release 1.3 is a new layout of release 1.2's function, ``buyo_cfr_i2_lp``,
+whose register enables gate the clocks of the control path's idle registers
+(specification, Low-power build). A top that integrates ``buyo_cfr_i2``
+swaps the views of release 1.2 for those of this layout, under the same cell
+name ``buyo_cfr_i2``, with no edit (``make i2lp-views``, in
+``build/buyo_cfr_i2_lp/flow/views/``).
+
+What does not change for the top:
+
+- The abstract. ``make i2lp-lp-abstract`` compares the layout's LEF with
+  release 1.2's byte for byte and passes (sha256 72d2ac2954a102fb... for
+  both, run 79): the outline, every pin's shape, layer and position, the
+  pin order, the M9 power pins and the open M7 tracks. The pins are placed
+  and fixed from the pin file of release 1.1's floorplan
+  (``flow/buyo_cfr_i2_pins.txt``), which CI compares with the derivative's
+  placed pins.
+- The ports' behaviour, cycle for cycle: release 1.2's fourteen bench runs
+  pass bit-exact on the new RTL, ``ID`` reads 0xCF120012, and the loop,
+  latency (159 sample periods) and packets are release 1.2's.
+- The port budgets and the hand-off constraints' form. The port delays in
+  the files count from this layout's own clock arrival (below), so take them
+  from its files, as for any new layout.
+- The supply: the same grid and M9 straps, with a static drop of 1.37 %
+  (9.6 mV) at TT on the workload, against 1.42 % (estimate, as before).
+
+What changes:
+
+- Power. At TT on the sustained workload an instance takes 69.1 mW against
+  82.2 mW, and eight take about 553 mW against 658 mW. The logic takes
+  32.0 mW against 45.1 mW; the ten SRAMs' 37.1 mW (estimate) do not change
+  (run 79; the power recovery record has the parts).
+- The clock tree. The mean arrival at the registers is 297, 223 and 182 ps
+  at SS, TT and FF, against 291, 218 and 178 ps, and the Liberty models carry
+  it as their clock pin's latency. A top that balanced its tree to release
+  1.2's insertion delay moves the block's ``clk`` earlier by about 6 ps at
+  SS and 4 ps at FF, or takes the difference off the port budgets.
+- The reference flip-flop of the hand-off constraints is
+  ``u_builder.digit_one[6][1][3]`` at SS (275.4 ps early, 318.0 ps late) and
+  ``u_rf.g_port[1].select[4]`` at FF (169.2 and 194.6 ps).
+
+Figures of run 79 (``make i2lp-signoff`` on a fresh clone) beside release
+1.2's (run 65):
+
+=================================  ========================  ========================
+Figure                             Release 1.2 (ECO 1)       Low-power layout
+=================================  ========================  ========================
+Cells placed                       118,043                   109,580
+Setup at SS, func and shift        +7.7, +150.9 ps           +12.6, +91.6 ps
+Hold at SS, TT and FF              +20.8, +14.8, +8.9 ps     +19.6, +15.4, +10.0 ps
+Clock arrival, SS, TT, FF          291, 218, 178 ps          297, 223, 182 ps
+Port registers to the mean, SS     --                        18.1 ps (at most 30)
+Top-level read, thinnest figure    hold 8.3 ps at FF,        hold 10.1 ps at FF,
+                                   ``out_*``                 ``out_*``
+Views against sign-off             within 0.01 ps            within 0.01 ps
+                                   (8 figures)               (8 figures)
+Power at TT, workload              82.2 mW (estimate)        69.1 mW (estimate)
+Static drop, worst rail            9.9 mV, 1.42%             9.6 mV, 1.37%
+Abstract (LEF)                     release 1.1's             the same, byte for byte
+Hand-off netlist against RTL       proved (patched RTL)      proved (low-power RTL)
+=================================  ========================  ========================
+
+The read of the views at a small top (``make i2lp-top-read``, run 79) met
+every port group at SS and FF in both modes. Slack and use are in ps, at SS
+and FF, in the functional mode:
+
+==============  =====  ===============  ======  ============  ============  ============
+Ports           Edge   Neighbour        Budget  Top's use     Setup slack   Hold slack
+==============  =====  ===============  ======  ============  ============  ============
+``in_*``        west   upconverter      290     118.0, 52.9   344.5, 520.2  146.8, 64.6
+``out_*``       east   predistortion    320     23.0, 14.1    471.4, 583.6  43.1, 10.1
+``pkt_*`` in    west   packet router    390     156.9, 71.2   320.6, 501.0  126.5, 57.0
+``pkt_*`` out   west   packet router    390     29.5, 15.6    400.7, 537.4  37.5, 14.5
+``scan_*`` in   south  test controller  290     171.9, 78.5   291.9, 488.9  149.8, 66.7
+``scan_*`` out  south  test controller  320     25.0, 14.1    377.1, 492.6  39.1, 15.7
+==============  =====  ===============  ======  ============  ============  ============
+
+The thinnest figure is again the hold at FF into the registers at the
+``out_*`` pins, 10.1 ps against 8.3 ps on release 1.2's views (run 65) and
+9.3 ps on release 1.1's (run 58). The full table of release 1.2's read was
+not kept; release 1.1's is in the derivative's section above. Read unchanged
+on the model, the hand-off files give at least 28.6 ps of setup and 46.4 ps
+of hold slack at SS, and 157.1 and 18.2 ps at FF. ``make i2lp-top-read-demo``
+fails on the slowed ``out_valid`` alone.
+
+Inside the block, the flip-flops behind the new clock gates keep their
+shift-mode hold checks: ``scan_en`` is left free in the flow and held only
+by sign-off's modes, and ``make i2lp-lp-gate-paths`` lists the setup and
+hold of the gates' enables and of the shift paths behind them at SS and FF.
