@@ -824,6 +824,13 @@ gate (the ICG cell that ``cfr_clock_gate`` uses) for sets of 8 bits or more,
 with at most 32 bits behind one gate. It adds no hold of its own, so every
 register of the netlist pairs with its RTL register.
 
+The layout keeps release 1.1's floorplan whole: outline, macros and their
+orientation, power grid, fences, reserved M7 tracks and routing layers, and
+every signal pin's layer, shape and position, which the flow places and fixes
+from the pin file written from release 1.1's placed layout
+(``flow/buyo_cfr_i2_pins.txt``) before the pin placer runs. Its abstract is
+therefore release 1.2's, byte for byte.
+
 Every port behaves cycle for cycle as in release 1.2, and ``ID`` still reads
 0xCF120012. A gated register holds only where nothing reads it before it next
 loads, or where it would load its own value. Edges count from the closing
