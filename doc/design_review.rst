@@ -267,6 +267,13 @@ P5     medium    An abstract written from routed shapes      The abstract blocks
                                                              outline, pins and power grid alone.
 =====  ========  ==========================================  ==========================================  ================================
 
+P5's fix held for the outline and grid but not for the pins: the pin placer
+places each pin near its loads, so the first low-power layout (run 76) put
+them at other places on the same edges, and 184 lines of its LEF differed.
+The flow now places and fixes every signal pin from the pin file of release
+1.1's placed layout before the pin placer runs, and the byte comparison
+passes (run 79).
+
 Sign-off's mutant runs take a flat netlist, to which no checker can be
 bound, so the gate-window check does not take part in sign-off's mutant
 draw; its demo stands for P2 there.
