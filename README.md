@@ -6,7 +6,7 @@ cancellation pulse, scaled by their excess, subtracted around them. The pulse
 is a weighted sum of up to eight per-carrier pulses, and the weights adapt per
 interval so that each carrier takes the distortion its EVM target allows. The
 block is hardened flat in ASAP7 at 1.41 GHz, with a 6-read 1-write register
-file and an adaptive pulse builder, in two builds of the same RTL:
+file and an adaptive pulse builder, in these builds of the same RTL:
 
 - `buyo_cfr`, release 1.0's block: one cancellation iteration
   (`ITERATIONS = 1`, set by the first synthesis count), nine 256x32 SRAMs,
@@ -19,21 +19,109 @@ file and an adaptive pulse builder, in two builds of the same RTL:
   from release 1.2: the same layout with a symmetric output range, made on
   the derivative's routed database (`eco/`, `BLOCK=buyo_cfr_i2_eco1`, built
   in `build/buyo_cfr_i2_eco1`, views under the cell name `buyo_cfr_i2`).
+- `buyo_cfr_i2_lp`, release 1.3: a new layout of release 1.2's function
+  with clock gates from register enables and less power, on release 1.1's
+  floorplan and abstract (`lp/`, `make i2lp-TARGET`, built in
+  `build/buyo_cfr_i2_lp`, views under the cell name `buyo_cfr_i2`).
 
 <img src="runs/routed.png" alt="Routed layout of buyo_cfr" width="380"> <img src="runs/buyo_cfr_i2_placed_modules.png" alt="buyo_cfr_i2, placed by module" width="420">
 
-## Release 1.3 (not released)
+## Release 1.3
 
-The low-power layout of the derivative, `buyo_cfr_i2_lp` (`make
-i2lp-TARGET`, build folder `build/buyo_cfr_i2_lp`), signs off at commit
-c4e2119: SIGNOFF PASS in run 76 and with `--release` (29 checks), logic
-power 31.92 mW against the goal of 36.1 mW (release 1.2: 45.1 mW), total
-68.98 mW at TT on the workload, cell area 18,030 um2, setup +16.0 ps (func
-SS), hold +10.7 ps (func FF), static drop 1.70 %. Its abstract is **not**
-release 1.2's (pins at other places on the same edges; `lp-abstract` fails
-in run 76), so the layout is not released and its views are not for a top.
-Runs 76 and 77 and the open items are in `runs/release_1_3.rst`; run 77
-rebuilt release 1.2 (`make i2-signoff`) byte for byte with SIGNOFF PASS.
+**Release 1.3 signs off `buyo_cfr_i2_lp`, a new layout of release 1.2's
+function with 29% less logic power and the same abstract.** It is for the
+block that the SoC integrates, `buyo_cfr_i2`: a top swaps release 1.2's
+views for this layout's under the same cell name, with no edit
+([doc/integration.rst](doc/integration.rst), Low-power layout). The RTL gets
+register enables for the control path's idle registers, applied as a patch
+after ECO 1's (`lp/`); synthesis infers a clock gate from each enable of
+eight bits or more; the scan chains are stitched again by clock leaf after
+the tree; and every pin is placed and fixed where release 1.1's floorplan has
+it. The outputs are release 1.2's cycle for cycle and `ID` reads 0xCF120012.
+Releases 1.0, 1.1 and 1.2 do not change. The work is in
+[runs/power_analysis.rst](runs/power_analysis.rst) (where the power went),
+[runs/power_recovery.rst](runs/power_recovery.rst) (the changes, their gains
+and what failed) and [runs/release_1_3.rst](runs/release_1_3.rst) (the
+release record). The layout and checks are those of commit 1a92cd3; the
+later commits hold records and documents.
+
+- `make i2lp-signoff` on a fresh clone of 1a92cd3 with an empty build folder,
+  beside the lock (run 79, 13,740 s, of which about an hour waiting for another run's sign-off): SIGNOFF PASS for
+  `buyo_cfr_i2_lp` (28 checks) with both goals met, then the hand-off views
+  and every check after them: the abstract equals release 1.2's byte for
+  byte (`lp-abstract`, sha256 72d2ac2954a102fb... for both), the views read
+  sign-off's eight figures within 0.01 ps, the top-level read meets every
+  port group, and the gate-path, read-path and worst-path reports and the
+  equivalence checks of the hand-off and routed netlists pass.
+- `signoff run signoff/buyo_cfr_i2_lp.toml --release` on that build:
+  **SIGNOFF PASS, 29 checks (the record check's 22 figures included),
+  nothing open** (run 79r, 4,683 s).
+- CI (`.ci/run`) passed with an empty HOME on a clean clone of 1a92cd3 in
+  3,508 s, beside two whole sign-off runs. It rebuilt all four final DEFs as
+  recorded: release 1.0's run 36 (5c67ff79...), the derivative's run 56
+  (e4b006a5...), ECO 1's (3464d12d...) and run 79's (249578fb...).
+- `make i2-signoff` on a fresh clone of c4e2119 (run 77, 11,300 s, exit 0):
+  run 56's and ECO 1's final DEFs byte for byte and SIGNOFF PASS for
+  `buyo_cfr_i2` (28) and `buyo_cfr_i2_eco1` (29). The commits since add make
+  targets and the low-power level's files, and change no file that either
+  level's stages read. Run 78 repeated it on 49066da up to the same
+  `buyo_cfr_i2` verdict, DEF and checks, and was stopped in ECO 1's sign-off
+  to free memory for the `--release` run.
+- `make signoff` of release 1.0 last ran whole on a fresh clone of 31ad0b7
+  (run 72, SIGNOFF PASS, run 36's final DEF); it was not repeated at
+  1a92cd3, where CI rebuilt the same final DEF and passed release 1.0's
+  tests.
+
+`signoff/pending` holds no row.
+
+| Figure (TT on the workload for power) | Goal or limit | Release 1.2 (run 65) | Release 1.3 (run 79) |
+|---|---|---|---|
+| Logic power, `power_mw - macro_power_mw` | <= 36.1 mW | 45.2 mW | **32.0 mW** |
+| Flip-flops, clock gates | (none) | 25.64, 0.14 mW | 14.61, 0.29 mW |
+| Clock-tree buffers | (none) | 11.42 mW, 1,467 buffers | 9.53 mW, 2,606 buffers |
+| Hold cells, other buffers, logic | (none) | 1.06, 2.10, 4.80 mW | 0.62, 2.12, 4.88 mW |
+| SRAMs (estimate), block | (none) | 37.1, 82.2 mW | 37.1, 69.1 mW (eight: 553 mW) |
+| Cells synthesized, placed | about 80,000 | 97,108, 118,043 | 96,571, 109,580 |
+| Cell area | <= 18,729 um2 | 18,728.9 um2 | 18,103.4 um2 |
+| Setup at SS, TT, FF, func | >= 0 | +7.7, +132.6, +172.9 ps | +12.6, +129.9, +171.5 ps |
+| Setup at SS, shift | >= 0 | +150.9 ps | +91.6 ps (the reset's 300 ps bound) |
+| Hold at SS, TT, FF, both modes | >= 0 | +20.8, +14.8, +8.9 ps | +19.6, +15.4, +10.0 ps |
+| Static IR drop, worst rail | <= 3% | 1.42% (9.9 mV) | 1.37% (9.6 mV) |
+| SLVT share, final and placed | <= 25% | 7.1%, 9.4% (release 1.1) | 4.8%, 9.2% |
+| Clock skew at TT, slew, port registers to mean | (none), <= 60, <= 30 ps | 35.5, 29.7, 19.9 ps (release 1.1; shift) | 31.9, 24.9, 28.1 ps (shift; func 18.1) |
+| Throughput, loop, latency | 491.52 Msps, <= 640, <= 150 periods | 491.52, 442 and 618, 79.5 | the same |
+| Coverage, mutants | 90%; 26/30, 14/20 | 100%; 29/30, 18/20 | 100%; 29/30, 17/20 |
+| Abstract | release 1.2's | (release 1.1's) | equal byte for byte |
+| Hand-off and routed netlists against RTL | proved | proved (patched RTL) | proved (low-power RTL) |
+
+Skew is the flow's clock check over every register at TT (sign-off reads
+49.1 ps over the tree, gated branches included); the port-register figure is
+sign-off's worst over the corners, and in shift every scan flip-flop counts.
+The placed figures of release 1.2 are sign-off's count; its census of added
+cells is in the power analysis record.
+
+**Acceptance of the low-power layout.** The register-file read ports close
+in one cycle with no exception: at SS with sign-off's parasitics the worst
+read path has +44.7 ps (ports 0 to 5 at +58.7, +65.6, +58.9, +44.7, +52.6,
++53.4) and the read address +67.1 ps, the whole block +12.4 ps in the same
+session (`make i2lp-rf-read-paths`, run 79). The register-file fence holds
+every register-file cell in 15.7% of the core, and each lane has 73 to 86%
+of its cells within the 32.8 um reach (medians 19.9 to 23.0 um). In
+sign-off's workload run
+
+    LOOP 9 weight changes checked as they happened, worst 442 cycles, bound 640
+
+and 618 cycles at worst over the runs, as for release 1.2. The new gates'
+enables meet their clock-gating setup and hold at SS and FF in both modes,
+and the flip-flops behind them keep their shift paths' hold checks (at least
++29.6 ps at SS and +12.8 ps at FF; `make i2lp-lp-gate-paths`).
+
+<img src="runs/buyo_cfr_i2_lp_placed_modules.png" alt="buyo_cfr_i2_lp, placed by module" width="520">
+
+The low-power layout of run 79 by module, with the register-file and lane
+fences (`make i2lp-module-picture`; the routed picture is
+`runs/buyo_cfr_i2_lp_routed.png`, `make i2lp-route-picture`). Both are drawn
+from the final DEF that runs 79 and CI built.
 
 ## Release 1.2
 
@@ -269,10 +357,9 @@ two iterations in [runs/loop_cases.rst](runs/loop_cases.rst) and the views in
 
 ## Open and estimated
 
-- ECO 1: no whole `make i2-signoff` has yet run uninterrupted at the
-  release's build scripts. Run 65 stopped on the abstract comparison's make
-  rule after the ECO's sign-off had passed, and its last five checks ran
-  after the fix on the same build (above). At one place a new wire keeps the
+- ECO 1: `make i2-signoff` has since run uninterrupted at the release's
+  build scripts (run 77, fresh clone of c4e2119, exit 0, both DEFs byte for
+  byte, SIGNOFF PASS for both levels). At one place a new wire keeps the
   technology's spacing but not the clock tree's wider rule beside a clock
   wire, which the route holds as it is (router warning DRT-9933). The review's
   expectation that hold can only improve did not hold at two ends: iteration
@@ -289,6 +376,28 @@ two iterations in [runs/loop_cases.rst](runs/loop_cases.rst) and the views in
   the placement within 5% but cost 37 to 42 ps after the tree, and were not
   kept ([runs/derivative_closure.rst](runs/derivative_closure.rst)). Release
   1.0's placement misses by 96.0 ps (iteration 1's lane 0 into the combiner).
+- Release 1.3, the low-power layout: its placement before the tree misses by
+  201.2 ps (28% of the period, against about 5% aimed at), from iteration 1's
+  allocator into the register file's port-1 selects over weakly driven nets
+  with slews up to 204 ps; the repair after the tree meets it, but the cause
+  in placement was not removed ([runs/power_recovery.rst](runs/power_recovery.rst)).
+  The flow times `scan_en` with 100 ps less than the other levels' flow
+  budget, so that the 446 gates' early-clocked SE pins meet it; sign-off's
+  constraints are unchanged. Mutants 3, 99, 102 and 109 survive within the
+  bars (17 of 20 control mutants); 102 (the overrun select loaded when no
+  word is accepted) is caught by the project's bound check
+  (`make i2lp-lp-operand-demo`), which sign-off's mutant runs do not load,
+  and the other three are release 1.2's survivors. Sign-off's rtl check
+  rests on random cycles for 311 compare points. The tree grew to 2,606
+  buffers (release 1.2: 1,467), each of the 436 gates with sinks being the
+  root of a branch, and sign-off's skew over the tree reads 49.1 ps. The
+  reset's bound in shift has +91.6 ps against release 1.2's +150.9 ps.
+  `make signoff` of release 1.0 was not repeated whole at the release commit
+  (run 72 at 31ad0b7; CI at 1a92cd3 rebuilt its final DEF), and run 78
+  (`make i2-signoff` at 49066da) was stopped during ECO 1's sign-off.
+  CI took 3,508 s beside two sign-off runs, over the 30 minutes aimed at;
+  its three levels run side by side on 8, 7 and 7 threads and oversubscribe
+  the 15 cores.
 - The SRAMs have a typical-only Liberty view, derated by 10% either way, so
   their paths, the power and the static drop are estimates.
 - Sign-off's DRC deck reads a share of the die's windows a run (62 of 308 on
@@ -365,7 +474,17 @@ iterations.
 CI then runs ECO 1 on the derivative's routed database: the patched model's
 tests and cases, the function's sign-off and the mutant demo on the patched
 RTL, the layout script, sign-off's early checks on its DEF and the
-equivalence check of its hand-off netlist against the patched RTL.
+equivalence check of its hand-off netlist against the patched RTL. The
+derivative's steps also compare its placed pins with the kept pin file
+(`flow/buyo_cfr_i2_pins.txt`) and show that check failing on a pin moved by
+one track. Beside them run the low-power layout's steps (`make test-lp`):
+release 1.2's fourteen bench runs on the low-power RTL, the gate-window,
+register-select and limit-operand checks with their demos, the reset check,
+its function sign-off, its flow through detailed routing and GDS with the
+project's checks, sign-off's early checks, the abstract check of its views
+with its demo, and the equivalence checks of its hand-off and routed
+netlists against the low-power RTL; and the check of the frozen releases'
+synthesized netlists against their recorded sums, with its demo.
 `make signoff` builds the whole flow to GDS and the scan-shift simulation,
 runs the full sign-off, then builds every hand-off view from sign-off's
 extraction with the constraints for each mode and corner, checks them (the
@@ -375,7 +494,10 @@ reports the register-file read paths and the worst ten setup and hold
 endpoints with sign-off's parasitics; it runs outside CI. `make i2-signoff`
 does the same for the derivative, with its whole run on four cores, and then
 for ECO 1 on it, with the ECO's slack report (`eco-paths`) and the
-comparison of its abstract with the derivative's (`eco-abstract`). On a
+comparison of its abstract with the derivative's (`eco-abstract`).
+`make i2lp-signoff` does the same for the low-power layout, with its power
+census, the gate-path tables and the comparison of its abstract with
+release 1.2's (`lp-abstract`). On a
 machine of 47 GB, run one whole sign-off at a time, or give each `-j 4`
 (`make signoff SIGNOFF_RUN_JOBS="-j 4"`): two at full width ran out of
 memory. `make help` lists the stages
@@ -408,6 +530,7 @@ The project needs these installed tools:
 | `tests/cases_i2/` | the derivative's cases at two iterations (generated) |
 | `designs/` | the design files of the derivative and of its ECO 1 |
 | `eco/` | functional ECO 1: patches of RTL, model, cases and bench, the layout script and its make rules |
+| `lp/` | release 1.3's low-power build: RTL patches after ECO 1's, gate-window and operand checks, make rules |
 | `constraints/` | SDC for the functional and shift modes and for the flow |
 | `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts and settings |
 | `scripts/` | the project's own checks, outline and pictures |
