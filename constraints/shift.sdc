@@ -14,9 +14,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM view is typical only, so it takes 10% either way.
+# The SRAM view is typical only, so it takes 10% either way: its delays
+# 0.90 early and 1.10 late, and its setup and hold checks 1.10 on both sides,
+# which raises each requirement at its pins from 50 ps to 55 ps at every corner.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
