@@ -636,8 +636,8 @@ What changes for the top:
 - ``out_i`` and ``out_q`` never carry -32768 (0x8000) on a sample with
   ``out_valid`` high. A combiner result that rounds to -32768 leaves as
   -32767 and counts in ``SAT_COMB_i`` (interface specification, Ports).
-  Before the first output sample after power-up or a scan shift the ports'
-  value is undefined, as before.
+  Before the first output sample after power-up, a reset or a scan shift
+  the ports' value is undefined, as before.
 - ``ID`` reads 0xCF120012: bits [7:4] hold the revision, 1 after the ECO and
   0 in releases 1.0 and 1.1, so software can tell the blocks apart.
 - The timing figures of the views are the ECO's own (below). The ports'

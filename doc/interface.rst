@@ -32,8 +32,8 @@ Port                  Dir   Bits   Function
 ====================  ====  =====  =========================================
 
 ``out_i`` and ``out_q`` are valid only while ``out_valid`` is high, and hold
-their last value otherwise. Before the first output sample after power-up or
-a scan shift their value is undefined.
+their last value otherwise. Before the first output sample after power-up, a
+reset or a scan shift their value is undefined.
 
 The output range and ``ID`` differ between the blocks that share this
 interface. Release 1.2 changes only ``buyo_cfr_i2``, by functional ECO 1, so
@@ -58,7 +58,8 @@ Packet input
 Every input packet is a sequence of 64-bit words, and every word is a command
 of its own. The opcode is in bits 63 to 56. ``pkt_in_last`` matters only on
 power reports, where it closes the interval. A word is executed two edges
-after it is accepted, in the order of acceptance.
+after it is accepted, in the order of acceptance. A word that has not been
+taken may be withdrawn or changed.
 
 ================  ======  ====================================================
 Command           Opcode  Fields
@@ -123,8 +124,8 @@ Word  Fields
 ====  ===========================================================================
 0     [63:56] 0x90, [55:48] flags (0x01 built, 0x02 nothing built because
       no carrier is loaded or the center-tap sum is not positive),
-      [47:40] loaded carriers, [39:24] updates so far, this one included,
-      [23:8] ``SKIPPED``, [7:0] 0
+      [47:40] loaded carriers, bit c for carrier c, [39:24] updates so far,
+      this one included, [23:8] ``SKIPPED``, [7:0] 0
 1-8   carrier 0 to 7: [63:48] weight after the update (u1.15), [47:0] ``err_c``
       of the closed interval, saturated
 9     [63:48] ``DROPPED_0``, [47:32] ``DROPPED_1``, [31:16] ``SAT_COMB_0``,
@@ -152,11 +153,17 @@ Address    Name              Access  Reset     Function
 0x018+c    STEP_c            RW      0         [15:0] weight step, u1.15
 0x020+c    WMIN_c            RW      0         [15:0] lowest weight, u1.15
 0x028+c    WMAX_c            RW      0xFFFF    [15:0] highest weight, u1.15
-0x030+c    WEIGHT_c          RO      0         [15:0] weight in use, u1.15
+0x030+c    WEIGHT_c          RO      0         [15:0] weight set by the last update, u1.15,
+                                               loaded at ``e + 81``. After an update that
+                                               builds nothing it is the stepped weight,
+                                               and the pulse in use keeps the weights it
+                                               was built with.
 0x038+c    POWER_c           RO      0         last reported power P_c
-0x040      STATUS            RO      0         bit 0 pulse built, bit 1 update running
+0x040      STATUS            RO      0         bit 0 pulse built (set at ``a(F) + 1`` of
+                                               the first swap), bit 1 update running
                                                (set at ``e + 2``, clear at ``a(F) + 2``
-                                               or ``e + 180``), [15:8] loaded carriers
+                                               or ``e + 180``), [15:8] loaded carriers,
+                                               bit c for carrier c
 0x041      UPDATES           RO      0         [15:0] updates since reset
 0x042      SKIPPED           RO      0         [15:0] closing reports skipped
 0x044+i    DROPPED_i         RO      0         [15:0] peaks dropped by iteration i
@@ -166,10 +173,15 @@ Address    Name              Access  Reset     Function
 0x04E      BAD_WORDS         RO      0         [15:0] packet words with an unknown opcode
 =========  ================  ======  ========  ===========================================
 
-Counters stop at 0xFFFF. A ``WMIN_c`` above ``WMAX_c`` clamps the weight to
-``WMAX_c``. A register write takes effect at the edge at which
-the word is executed, and a read returns the value held in the cycle before
-the edge at which it is executed.
+Counters stop at 0xFFFF. ``UPDATES``, ``SKIPPED`` and ``BAD_WORDS`` count at
+the execution edge of their word, and ``SAT_BUILD`` at the edge at which the
+saturated tap is written (``e + 92 + k``). ``DROPPED_i``, ``SAT_COMB_i`` and
+``OVERRUN`` count events of frame ``f`` at ``a(f) + 3``. A saturation is an
+event of the frame in which the next iteration, or the output stage, receives
+the sample, and a sample ignored at ``a(f) + 1`` is one of frame ``f``. A
+``WMIN_c`` above ``WMAX_c`` clamps the weight to ``WMAX_c``. A register write
+takes effect at the edge at which the word is executed, and a read returns the
+value held in the cycle before the edge at which it is executed.
 
 Requests that meet
 ------------------
@@ -186,9 +198,13 @@ Commit against a closing report          By order of acceptance: a commit accept
 Two commits before a close               The later one is activated; the earlier region becomes
                                          writable again.
 Closing report during an update          Skipped and counted (specification, Update).
-Register write against its use           THRESHOLD and CTRL take effect within 16 frames of the
-                                         write, at a frame the block does not fix, so they should
-                                         be changed while no samples enter. EVM2, STEP, WMIN and
+Register write against its use           THRESHOLD and CTRL are in effect for every sample that an
+                                         iteration receives in a frame accepted 16 or more edges
+                                         after the write is executed. A sample received earlier
+                                         may be compared with either threshold, scaled with either
+                                         and allocated under either enable, and its uses need not
+                                         agree, so they should be changed while no samples enter.
+                                         EVM2, STEP, WMIN and
                                          WMAX written during an update may be used by that update
                                          or the next (order free).
 Register write then read                 The read returns the new value.

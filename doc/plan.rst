@@ -121,6 +121,8 @@ again from the frame after the one in which it had ``k = +63``. A slot is
 therefore busy for 127 frames. With all six busy, the peak is dropped and
 counted in ``DROPPED_i``. In sample terms, a peak is dropped exactly when six
 peaks among ``p - 126 .. p - 1`` of the same iteration were allocated.
+Clearing ``CTRL.enable`` stops allocation only, and busy slots finish their
+pulses.
 
 Register file and lanes
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -153,7 +155,7 @@ symmetric, because the predistortion stage after the block negates its
 samples and -32768 has no positive counterpart in s1.15:
 ``y = sat_sym(rnd((x << 12) - sum(p), 12), 16)``, where ``sat_sym(v, n)``
 clamps to ``[-2^(n-1) + 1, 2^(n-1) - 1]``. A result that rounds to -32768
-leaves as -32767 and counts in ``SAT_COMB_i``. With cancellation off the
+leaves as -32767 and counts in ``SAT_COMB_i``. With no slot busy the
 combiner subtracts nothing, so an input of -32768 also leaves as -32767, and
 counts. ``ID`` gets a revision field in bits [7:4]. Latency, loop and every
 other figure are unchanged.
