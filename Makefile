@@ -70,7 +70,7 @@ help:
 	@echo "make check-abstract-demo   the abstract check on a Liberty model with a pin turned round"
 	@echo "make views-timing   the views' setup and hold against the last whole sign-off run | views-timing-demo"
 	@echo "make top-read    the views read at a small top, boundary timed at SS and FF | top-read-demo"
-	@echo "make worst-paths the worst ten setup ends at SS and hold ends at FF with the last sign-off's parasitics"
+	@echo "make worst-paths the worst ten setup ends at SS and hold ends at FF, and the worst into the SRAMs' pins with their 55 ps requirement | worst-paths-demo"
 	@echo "make signoff     the whole sign-off from a clean checkout (outside CI); i2-signoff for the derivative and ECO 1"
 	@echo "make i2-eco1     ECO 1 on the derivative's routed database, in build/buyo_cfr_i2_eco1 | i2-eco1-views: its views"
 	@echo "make BLOCK=buyo_cfr_i2_eco1 TARGET   TARGET for ECO 1 (eco-plan, bench, function, equivalence, eco-picture)"
@@ -151,7 +151,7 @@ HANDOFF_CHECKS = views check-abstract-demo check-handoff-demo views-timing views
 
 signoff: $(SIGNOFF_CHECKS)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/full
-	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) rf-read-paths worst-paths equivalence \
+	$(MAKE) --no-print-directory $(HANDOFF_CHECKS) rf-read-paths worst-paths worst-paths-demo equivalence \
 	  $(if $(filter buyo_cfr_i2_lp,$(BLOCK)),equivalence-routed)
 	$(if $(filter buyo_cfr_i2,$(BLOCK)),$(MAKE) --no-print-directory BLOCK=buyo_cfr_i2_eco1 signoff)
 
@@ -230,17 +230,42 @@ rf-read-paths: $(FLOW_RESULTS)/6_final.gds scripts/rf_read_paths.tcl
 # The worst ten endpoints of the functional mode with the last whole
 # sign-off's parasitics: setup at SS and hold at FF, in an OpenROAD session on
 # the final netlist (scripts/worst_paths.tcl says why not the layout tool).
+# Each report ends with the worst path into the SRAMs' input pins, whose
+# setup and hold requirement must read 55 ps: the view's flat 50 ps with the
+# typical-only view's 10% (constraints, the SRAM's derates).
 WORST_PATHS = $(FLOW_DIR)/worst_setup_SS.txt $(FLOW_DIR)/worst_hold_FF.txt
-worst-paths: $(FLOW_RESULTS)/6_final.gds scripts/worst_paths.tcl
+SRAM_CHECK_PS = 55
+worst_paths_run = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_NETLIST=$(FLOW_RESULTS)/6_final.v \
+  LAYOUT_SPEF=$(SIGNOFF_OUT)/full/parasitics/$(1).spef PATHS_CORNER=$(1) PATHS_CHECK=$(2) PATHS_SDC=$(3) \
+  PATHS_COUNT=10 SRAM_CHECK_PS=$(SRAM_CHECK_PS) REPORT_FILE=$(4) \
+  openroad -no_init -threads $(SIDE_THREADS) -exit scripts/worst_paths.tcl
+worst-paths: $(FLOW_RESULTS)/6_final.gds scripts/worst_paths.tcl constraints/func.sdc
 	test -f $(SIGNOFF_OUT)/full/parasitics/SS.spef
 	test -f $(SIGNOFF_OUT)/full/parasitics/FF.spef
 	@status=0; \
 	for entry in SS:setup FF:hold; do \
 	  corner=$${entry%%:*}; check=$${entry##*:}; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_NETLIST=$(FLOW_RESULTS)/6_final.v \
-	    LAYOUT_SPEF=$(SIGNOFF_OUT)/full/parasitics/$$corner.spef PATHS_CORNER=$$corner PATHS_CHECK=$$check \
-	    PATHS_COUNT=10 REPORT_FILE=$(FLOW_DIR)/worst_$${check}_$$corner.txt \
-	    openroad -no_init -threads $(SIDE_THREADS) -exit scripts/worst_paths.tcl \
+	  $(call worst_paths_run,$$corner,$$check,constraints/func.sdc,$(FLOW_DIR)/worst_$${check}_$$corner.txt) \
 	    > $(FLOW_DIR)/worst_$${check}_$$corner.log 2>&1 || status=1; \
 	  cat $(FLOW_DIR)/worst_$${check}_$$corner.txt || status=1; \
+	  tail -1 $(FLOW_DIR)/worst_$${check}_$$corner.log; \
 	done; test $$status -eq 0
+
+# The same hold report at FF from a copy of the constraints without the
+# SRAM's check derates: passes only when the report fails on the 50 ps
+# requirement that the copy leaves.
+WORST_PATHS_DEMO_DIR = $(FLOW_DIR)/worst_paths_demo
+.PHONY: worst-paths-demo
+worst-paths-demo: $(FLOW_RESULTS)/6_final.gds scripts/worst_paths.tcl constraints/func.sdc
+	test -f $(SIGNOFF_OUT)/full/parasitics/FF.spef
+	mkdir -p $(WORST_PATHS_DEMO_DIR)
+	grep -v -- '-cell_check \[get_lib_cells \*/fakeram7_256x32\]' constraints/func.sdc > $(WORST_PATHS_DEMO_DIR)/func.sdc
+	@cmp -s constraints/func.sdc $(WORST_PATHS_DEMO_DIR)/func.sdc && { echo "worst-paths-demo: the copy was not changed"; exit 1; }; \
+	if $(call worst_paths_run,FF,hold,$(WORST_PATHS_DEMO_DIR)/func.sdc,$(WORST_PATHS_DEMO_DIR)/worst_hold_FF.txt) \
+	    > $(WORST_PATHS_DEMO_DIR)/worst_hold_FF.log 2>&1; then \
+	  echo "worst-paths-demo: the report passed on constraints without the SRAM's check derates"; exit 1; \
+	fi; \
+	grep -q "hold requirement 50.00 ps" $(WORST_PATHS_DEMO_DIR)/worst_hold_FF.log || { \
+	  echo "worst-paths-demo: the report failed, but not on the 50 ps requirement"; tail -3 $(WORST_PATHS_DEMO_DIR)/worst_hold_FF.log; exit 1; }; \
+	grep "hold requirement 50.00 ps" $(WORST_PATHS_DEMO_DIR)/worst_hold_FF.log; \
+	echo "worst-paths-demo: the report fails on the underived requirement, as it should"

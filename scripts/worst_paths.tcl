@@ -4,9 +4,17 @@
 # read: the layout tool read some full adders' sum outputs otherwise than
 # sign-off does (run 53: +3.3 ps of hold where sign-off reads +19.8 ps).
 # Run with PLATFORM_DIR, LAYOUT_NETLIST, LAYOUT_SPEF, PATHS_CORNER (SS or FF),
-# PATHS_CHECK (setup or hold), PATHS_COUNT and REPORT_FILE in the environment.
-# Each line gives the slack, the cells on the path, the wire share of its
-# delay, and its launch and capture points.
+# PATHS_CHECK (setup or hold), PATHS_COUNT, PATHS_SDC (the sign-off
+# constraints, constraints/func.sdc), SRAM_CHECK_PS and REPORT_FILE in the
+# environment. Each line gives the slack, the cells on the path, the wire
+# share of its delay, and its launch and capture points.
+#
+# A second part reports the worst path of the check into the SRAMs' input
+# pins, in full, and reads the check's requirement at that pin: the SRAM's
+# view gives a flat 50 ps of setup and hold, which the constraints derate by
+# the typical-only view's 10% to 55 ps (SRAM_CHECK_PS). The script fails
+# where the requirement read differs from SRAM_CHECK_PS by more than 0.01 ps,
+# or where no path ends at an SRAM pin.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(PATHS_CORNER)
 set check $::env(PATHS_CHECK)
@@ -26,7 +34,7 @@ read_verilog $::env(LAYOUT_NETLIST)
 link_design buyo_cfr
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(LAYOUT_SPEF)
 
@@ -63,4 +71,42 @@ foreach path $paths {
   puts $out [format "%9.1f  %5d  %8.1f  %s -> %s" [get_property $path slack] $cells $wire \
                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# The SRAMs' input pins, their clock aside
+set sram_cells [get_cells -filter "ref_name == fakeram7_256x32" *]
+if {[llength $sram_cells] == 0} {
+  error "worst_paths: no fakeram7_256x32 in the netlist"
+}
+set sram_pins {}
+foreach pin [get_pins -of_objects $sram_cells -filter "direction == input"] {
+  if {![string match */clk [get_full_name $pin]]} {
+    lappend sram_pins $pin
+  }
+}
+set sram_paths [find_timing_paths -path_delay $bound -to $sram_pins -group_path_count 1 \
+                  -endpoint_path_count 1 -sort_by_slack]
+if {[llength $sram_paths] == 0} {
+  error "worst_paths: no $check path ends at an SRAM pin at $corner"
+}
+# A report of its own frees the path objects: keep what is printed first.
+set sram_path [lindex $sram_paths 0]
+set sram_end [get_full_name [get_property $sram_path endpoint]]
+set sram_slack [get_property $sram_path slack]
+sta::redirect_string_begin
+report_checks -path_delay $bound -to [get_pins $sram_end] -format full -digits 2
+set text [sta::redirect_string_end]
+set label [dict get {setup "library setup time" hold "library hold time"} $check]
+if {![regexp -line "^\\s*(-?\[0-9.\]+)\\s+\\S+\\s+$label\\s*\$" $text -> requirement]} {
+  error "worst_paths: no '$label' line in the report of $sram_end"
+}
+# A hold requirement is reported as its negative on the required side.
+set requirement [expr {abs($requirement)}]
+puts $out ""
+puts $out [format "SRAM input pins (%d on %d SRAMs): worst %s slack %.1f ps at %s" \
+             [llength $sram_pins] [llength $sram_cells] $check $sram_slack $sram_end]
+puts $out [format "%s requirement at that pin: %.2f ps (expected %s ps)" $check $requirement $::env(SRAM_CHECK_PS)]
+puts $out $text
 close $out
+if {abs($requirement - $::env(SRAM_CHECK_PS)) > 0.01} {
+  error [format "worst_paths: %s requirement %.2f ps at %s, not %s ps" $check $requirement $sram_end $::env(SRAM_CHECK_PS)]
+}
