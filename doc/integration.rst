@@ -96,10 +96,12 @@ with ``scan_en`` at 0. For the derivative it compares the netlist with the
 RTL built with ``CFR_ITERATIONS = 2``, and proves it too (run 58).
 
 The SRAMs have a typical-only Liberty view, which the constraints derate by
-10% either way at every corner. Every figure on this page that depends on
-paths through the SRAMs, their power or the static drop is therefore an
-estimate, and so are the SRAM arcs of the Liberty models. Each model says so
-in its header.
+10% either way at every corner: its delays by 0.90 early and 1.10 late, and
+its setup and hold checks by 1.10, so that its input pins need 55 ps of setup
+and of hold where the view gives a flat 50 ps. Every figure on this page that
+depends on paths through the SRAMs, their power or the static drop is
+therefore an estimate, and so are the SRAM arcs of the Liberty models. Each
+model says so in its header.
 
 Clock and reset
 ---------------

@@ -111,7 +111,8 @@ set note "  /*
    * Buyo-CFR ($cell) at the $corner_tag corner, written from the routed layout
    * with the parasitics that sign-off extracted from it (${cell}_$::env(VIEW_CORNER).spef).
    * The SRAMs (fakeram7_256x32) have a typical-only Liberty view, which the
-   * constraints derate by 10% either way. Every arc whose path passes
+   * constraints derate by 10% either way, its delays and its setup and hold
+   * checks. Every arc whose path passes
    * through an SRAM is therefore an estimate.
    */"
 set file [open $model]

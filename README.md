@@ -398,8 +398,10 @@ two iterations in [runs/loop_cases.rst](runs/loop_cases.rst) and the views in
   CI took 3,508 s beside two sign-off runs, over the 30 minutes aimed at;
   its three levels run side by side on 8, 7 and 7 threads and oversubscribe
   the 15 cores.
-- The SRAMs have a typical-only Liberty view, derated by 10% either way, so
-  their paths, the power and the static drop are estimates.
+- The SRAMs have a typical-only Liberty view, derated by 10% either way: its
+  delays by 0.90 early and 1.10 late, and its setup and hold checks by 1.10,
+  so that its input pins need 55 ps of setup and of hold where the view gives
+  a flat 50 ps. Their paths, the power and the static drop are estimates.
 - Sign-off's DRC deck reads a share of the die's windows a run (62 of 308 on
   release 1.0, 80 of 400 on the derivative). Twelve draws on each final
   layout found no violation. On release 1.0 they read 265 windows and left
