@@ -102,8 +102,14 @@ test-derivative:
 test-lp:
 	$(MAKE) --no-print-directory -j 1 BLOCK=buyo_cfr_i2_lp lp-test
 
+# Release 1.0: the model, the bench and its demos, the four-state checks, the
+# function's sign-off, the flow through detailed routing and its checks,
+# sign-off's early checks, the placed pins against release 1.0's kept pin file
+# (flow/buyo_cfr_pins.txt), the equivalence check of the hand-off netlist, the
+# views' abstract check's demo, and the frozen netlist with its demo
 release-test: model-test check-cases bench bench-loop-demo bench-loop-count-demo xprop xprop-demo function checks \
-  check-floorplan-demo exceptions exceptions-demo early equivalence check-abstract-demo frozen-netlist frozen-netlist-demo
+  check-floorplan-demo exceptions exceptions-demo early pin-file-check equivalence check-abstract-demo frozen-netlist \
+  frozen-netlist-demo
 
 # The derivative through detailed routing and its checks, its placed pins
 # against the kept pin file (flow/buyo_cfr_i2_pins.txt) with its demo, its
@@ -121,10 +127,11 @@ eco-test: eco1-model-test eco1-cases-diff function eco1-mutant-demo final early 
 # The low-power layout: release 1.2's bench, the gate-window, register-select
 # and limit-operand checks with their demos, the four-state reset check, the function's sign-off, the flow
 # through detailed routing and its checks, sign-off's early checks, the
-# views' abstract check with its demo, and the equivalence check of the
-# hand-off netlist against the new RTL
+# placed pins against release 1.1's kept pin file, the views' abstract check
+# with its demo, and the equivalence check of the hand-off netlist against the
+# new RTL
 lp-test: bench lp-window-check lp-window-demo lp-operand-check lp-operand-demo xprop function checks exceptions early \
-  check-abstract-demo equivalence equivalence-routed
+  pin-file-check check-abstract-demo equivalence equivalence-routed
 
 # The whole sign-off, then the hand-off views from sign-off's own extraction
 # and their checks, which compare the views' timing with that run's. The

@@ -36,3 +36,11 @@ export SCAN_ENABLE_FOLLOW_GATES = 1
 export ROUTED_HOLD_ECO = 1
 # The flow erases HOLD_SLACK_MARGIN before routing; the ECO keeps the same margin.
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Every signal pin where release 1.1's floorplan has it (flow/kept_pins.tcl,
+# from flow/buyo_cfr_i2_pins.txt), fixed before the pin placer runs, so that
+# a new layout keeps release 1.1's abstract. Placed by the pin placer, the
+# pins follow each placement's loads (run 76: 184 lines of the abstract
+# differed; run 81: the SRAM's check derates alone moved them).
+override export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/kept_pins.tcl
+export KEPT_PIN_FILE = $(FLOW_SCRIPTS)/buyo_cfr_i2_pins.txt

@@ -21,9 +21,3 @@ override export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/flow_lp.sdc
 # A setup ECO on the routed wires ahead of the hold ECO
 # (flow/lp_post_detail_route.tcl)
 override export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/lp_post_detail_route.tcl
-
-# Every signal pin where release 1.1's floorplan has it (flow/lp_pins.tcl,
-# from flow/buyo_cfr_i2_pins.txt), fixed before the pin placer runs. Placed
-# by the pin placer on this netlist's own placement, the pins took other
-# places along the same edges (run 76: 184 lines of the abstract differed).
-override export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lp_pins.tcl

@@ -46,8 +46,11 @@ BLOCK_FLOW_FILE = $(if $(filter-out buyo_cfr,$(BLOCK)),flow/$(BLOCK).mk,flow/out
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/buyo_cfr.v constraints/flow.sdc flow/config.mk $(BLOCK_FLOW_FILE) scripts/outline.py \
   flow/tracks.tcl flow/fastroute.tcl flow/pre_floorplan.tcl flow/floorplan.tcl flow/scan.tcl flow/plan.tcl \
   flow/macros.tcl flow/pdn.tcl flow/post_pdn.tcl flow/reserve.tcl
-PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/stitch.tcl flow/pins.tcl flow/region.tcl \
-  flow/pre_detail_place.tcl flow/post_detail_place.tcl
+# The released pins that a block's layouts keep (flow/kept_pins.tcl): release
+# 1.0's for buyo_cfr, release 1.1's for the derivative and its low-power layout
+PIN_FILE_KEPT = flow/$(if $(filter buyo_cfr,$(BLOCK)),buyo_cfr,buyo_cfr_i2)_pins.txt
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/stitch.tcl flow/pins.tcl flow/kept_pins.tcl $(PIN_FILE_KEPT) \
+  flow/region.tcl flow/pre_detail_place.tcl flow/post_detail_place.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/parasitics.tcl flow/clock_gates.tcl flow/scan_enable.tcl \
   flow/pre_cts.tcl flow/post_cts.tcl $(LATE_TOOL_FILES)
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/pre_global_route.tcl \
@@ -115,12 +118,12 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_STAMPS)/place.sha | $(FLOW_RESULTS)/2_floorp
 	test -f $@
 
 # Pin file: the signal pin shapes of the placed layout (scripts/pin_file.tcl).
-# The derivative's is kept as flow/buyo_cfr_i2_pins.txt, from which the
-# low-power layout places its pins; pin-file-check compares the derivative's
-# placed pins with it, and pin-file-demo shows that check failing on a copy
+# Release 1.0's is kept as flow/buyo_cfr_pins.txt and release 1.1's as
+# flow/buyo_cfr_i2_pins.txt (PIN_FILE_KEPT), from which each layout places and
+# fixes its pins; pin-file-check compares the placed pins' layers and boxes
+# with the kept file, and pin-file-demo shows that check failing on a copy
 # with one pin moved by one track (48 nm, clk's pin along the south edge).
 PIN_FILE = $(FLOW_DIR)/pins.txt
-PIN_FILE_KEPT = flow/buyo_cfr_i2_pins.txt
 .PHONY: pin-file pin-file-check pin-file-demo
 pin-file: $(PIN_FILE)
 
@@ -130,11 +133,16 @@ $(PIN_FILE): $(FLOW_RESULTS)/3_place.def scripts/pin_file.tcl
 	mv $@.new $@
 	tail -1 $(FLOW_DIR)/pin_file.log
 
-pin_compare = if cmp $(PIN_FILE_KEPT) $(1); then echo "pin-file-check: $(1) equals $(PIN_FILE_KEPT)"; \
-  else diff $(PIN_FILE_KEPT) $(1) | head -10; echo "pin-file-check: the placed pins differ from $(PIN_FILE_KEPT)"; exit 1; fi
+# Units, die and every shape's port, layer and box; the placement status
+# (PLACED from the pin placer, FIRM where the pins were fixed) is left out.
+pin_shapes = grep -v '^\#' $(1) | awk '$$1 == "pin" { $$4 = "-" } { print }' > $(2)
+pin_compare = $(call pin_shapes,$(PIN_FILE_KEPT),$(1).kept_shapes) && $(call pin_shapes,$(1),$(1).shapes) && \
+  if cmp -s $(1).kept_shapes $(1).shapes; then echo "pin-file-check: $(1) has the pins of $(PIN_FILE_KEPT)"; \
+  else diff $(1).kept_shapes $(1).shapes | head -10; echo "pin-file-check: the placed pins differ from $(PIN_FILE_KEPT)"; exit 1; fi
 
 pin-file-check: $(PIN_FILE)
-	@test "$(BLOCK)" = buyo_cfr_i2 || { echo "pin-file-check: $(PIN_FILE_KEPT) is the derivative's (BLOCK=buyo_cfr_i2)"; exit 1; }
+	@case "$(BLOCK)" in buyo_cfr|buyo_cfr_i2|buyo_cfr_i2_lp) ;; \
+	  *) echo "pin-file-check: $(BLOCK) is not placed by the flow"; exit 1;; esac
 	@$(call pin_compare,$(PIN_FILE))
 
 pin-file-demo: $(PIN_FILE)

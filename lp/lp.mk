@@ -98,7 +98,6 @@ endif
 # flow file includes
 ifeq ($(BLOCK),$(LP_BLOCK))
 FLOORPLAN_INPUTS += flow/buyo_cfr_i2.mk flow/lp_floorplan.tcl constraints/flow_lp.sdc
-PLACE_INPUTS += flow/lp_pins.tcl flow/buyo_cfr_i2_pins.txt
 CTS_INPUTS += flow/lp_pre_cts.tcl flow/lp_post_cts.tcl
 ROUTE_INPUTS += flow/lp_post_detail_route.tcl
 endif

@@ -1,5 +1,5 @@
 # Signal pin shapes of a placed layout, written as the pin file that another
-# layout of the same block places its pins from (flow/lp_pins.tcl). The
+# layout of the same block places its pins from (flow/kept_pins.tcl). The
 # supply pins come from the power grid, which each layout builds alike, and
 # are left out. One line a shape:
 # port, layer, placement status and the box in database units, ports sorted

@@ -1,15 +1,17 @@
-# Pins of the low-power layout: every signal port at the place, on the layer
-# and in the shape that release 1.1's floorplan gives it
-# (flow/buyo_cfr_i2_pins.txt, written from that layout by make i2-pin-file),
-# placed and fixed (FIRM, which DEF writes as FIXED) before the pin placer runs, so that the abstract is release
-# 1.2's. The supply pins come from the power grid, which is release 1.1's.
-# The side constraints of flow/pins.tcl still stand, for the placer's
-# check; it finds no free pin to move.
+# Pins of a released block's layout: every signal port at the place, on the
+# layer and in the shape that the block's released floorplan gives it
+# (KEPT_PIN_FILE, written from that layout by make pin-file: release 1.0's
+# for buyo_cfr, release 1.1's for buyo_cfr_i2 and the layouts built on it),
+# placed and fixed (FIRM, which DEF writes as FIXED) before the pin placer
+# runs, so that a new layout keeps the released abstract. The supply pins come
+# from the power grid, which does not change. The side constraints of
+# flow/pins.tcl still stand, for the placer's check; it finds no free pin to
+# move.
 source [file join [file dirname [info script]] pins.tcl]
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set pin_file [file join [file dirname [info script]] buyo_cfr_i2_pins.txt]
+set pin_file $::env(KEPT_PIN_FILE)
 set die [$block getDieArea]
 set expected_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
