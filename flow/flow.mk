@@ -51,7 +51,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/buyo_cfr.v constraints/flow.sdc flow/config.mk $
 PIN_FILE_KEPT = flow/$(if $(filter buyo_cfr,$(BLOCK)),buyo_cfr,buyo_cfr_i2)_pins.txt
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha flow/stitch.tcl flow/pins.tcl flow/kept_pins.tcl $(PIN_FILE_KEPT) \
   flow/region.tcl flow/pre_detail_place.tcl flow/post_detail_place.tcl
-CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/parasitics.tcl flow/clock_gates.tcl flow/scan_enable.tcl \
+CTS_INPUTS = $(FLOW_STAMPS)/place.sha flow/parasitics.tcl flow/clock_gates.tcl flow/scan_enable.tcl flow/sram_branches.tcl \
   flow/pre_cts.tcl flow/post_cts.tcl $(LATE_TOOL_FILES)
 ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sha flow/fastroute.tcl flow/pre_global_route.tcl \
   flow/post_global_route.tcl flow/post_detail_route.tcl flow/eco_hold.tcl $(LATE_TOOL_FILES)

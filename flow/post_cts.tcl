@@ -9,6 +9,10 @@ if {[env_var_equals SCAN_ENABLE_FOLLOW_GATES 1]} {
   source [file join [file dirname [info script]] scan_enable.tcl]
   follow_scan_enable_gates
 }
+# SRAM clock gates with more than two buffers of their own hang higher on the
+# register tree (flow/sram_branches.tcl).
+source [file join [file dirname [info script]] sram_branches.tcl]
+trim_sram_branches
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
