@@ -473,7 +473,9 @@ Clocking, reset and test
 
 The tree is built from ``clk``. The SRAM clock pins hang on the register tree,
 not on a separate macro tree, so that SRAMs and the flip-flops around them see
-the same arrival. Port registers sit within 30 ps of the mean arrival. Clock
+the same arrival: an SRAM's clock gate has at most two buffers of its own
+above it, and where the tree builder gives it more, the flow takes out the
+topmost and hangs the branch on the net above. Port registers sit within 30 ps of the mean arrival. Clock
 gates are ICG cells behind ``cfr_clock_gate``, with ``scan_en`` on the test
 enable:
 
@@ -561,6 +563,13 @@ SoC buses, so the block draws nothing on it. Power uses M1 and M2 rails, M5
 and M6 straps, and M8 and M9 straps with the power pins on M9. The static drop
 is at most 3% a rail (21 mV at 0.7 V), with each SRAM taken at 3 mW above its
 Liberty power.
+
+The pins lie on the edges that the plan above gives them. Once a block is
+released its pins are kept: every layout places and fixes each signal pin's
+layer, shape and position from the pin file written from the released
+placed layout (``flow/buyo_cfr_pins.txt`` from release 1.0's,
+``flow/buyo_cfr_i2_pins.txt`` from release 1.1's) before the pin placer runs,
+so that a new layout keeps the released abstract.
 
 Two-iteration derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^
