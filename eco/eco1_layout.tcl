@@ -204,8 +204,19 @@ foreach iteration {0 1} {
       Y ${name}_within_out] [centroid $points] {}
     add_cell ${name}_min minimum [list A [lindex $inverted 21] B ${name}_within_out Y ${name}_min_out] \
       [centroid $points] {}
-    add_cell ${name}_bit0 bit0 [list A [[pin_net $first D] getName] B ${name}_min_out Y ${name}_bit0_out] \
-      [pin_xy $first D] [list $first D]
+    # The OR before the register's D pin sits where its three nets meet: the
+    # minimum detect's target, the driver of the register's old D net and the
+    # D pin. At the D pin, the minimum detect's net of iteration 1's Q rail
+    # crossed 185 um of the derivative's release 1.4 layout, and its slew
+    # at SS reached 320.5 ps against 320 (run 85).
+    set old_d [pin_net $first D]
+    set old_driver [driver $old_d]
+    if {$old_driver eq "NULL"} {
+      utl::error ECO 7 "[$first getName]/D has no driver"
+    }
+    add_cell ${name}_bit0 bit0 [list A [$old_d getName] B ${name}_min_out Y ${name}_bit0_out] \
+      [centroid [list [centroid $points] [pin_xy [$old_driver getInst] [[$old_driver getMTerm] getName]] \
+        [pin_xy $first D]]] [list $first D]
     lappend minimum ${name}_min_out
   }
 
