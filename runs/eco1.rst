@@ -136,6 +136,55 @@ iteration 1 ``y_i[0]``      -79.6     -146.2
 iteration 1 ``y_q[0]``      +85.5     -129.7
 ==========================  ========  ========
 
+Release 1.4 (runs 85 and 89)
+----------------------------
+
+Release 1.4 lays the derivative out again under the SRAM's check derates
+(release_1_4.rst), and ECO 1 runs on that database (final DEF e91e8af9...).
+The plan keeps its 46 cells, 69 fill cells removed (33 DECAPx2, 10 DECAPx4,
+3 FILLER, 23 FILLERxp5) and 145 nets routed again, with no cell of the start
+moved; ``runs/eco1_plan.txt`` and ``runs/eco1_routed.txt`` are now run 89's
+copies of the script's reports.
+
+In run 85 the ECO put each ``y[0]`` OR beside its register's D pin, as
+before, and sign-off failed one electrical item: the slew at
+``eco1_c0_q_bit0/B`` read 320.5 ps against 320 ps at SS, since the minimum
+detect of iteration 1's Q rail drove 185 um of wire to it alone. The script
+now aims each OR at the centroid of the minimum detect's target, the old D
+net's driver and the D pin (c490d0e). In run 89 iteration 1's two ORs stand
+45.0 and 69.1 um from their targets, in the nearest free sites; every other
+cell lies within 0.9 to 15.1 um of its target. Its final DEF, 62cc37d0...,
+is the same in CI on a clean clone of c490d0e, and sign-off passes (29
+checks).
+
+Slack at the changed ends, from ``eco-paths`` in run 89 (before is run 89's
+derivative, after is ECO 1; iteration 1 is ``g_iter[0]``):
+
+================================  ========  ========  ========  ========  ========  ========
+Endpoint                          Setup SS  Setup SS  Hold SS   Hold SS   Hold FF   Hold FF
+                                  before    after     before    after     before    after
+================================  ========  ========  ========  ========  ========  ========
+iteration 1 ``y_i[0]``              +232.0     +59.1    +112.1    +214.5     +67.2    +123.9
+iteration 1 ``y_q[0]``              +166.2      +1.8    +160.2    +259.7     +83.0    +144.8
+iteration 1 ``y_sat``               +277.3    +230.4    +151.7    +110.6     +83.5     +46.8
+iteration 1 ``y_i``, worst bit      +164.5     +59.1     +57.0     +67.9     +24.3     +29.3
+iteration 1 ``y_q``, worst bit      +153.1      +1.8     +67.3     +77.2     +36.1     +38.9
+iteration 2 ``y_i[0]``              +241.5    +203.2     +57.7     +92.2     +22.3     +39.4
+iteration 2 ``y_q[0]``              +304.0    +252.5     +60.6     +95.7     +23.0     +40.7
+iteration 2 ``y_sat``               +278.5    +242.2    +147.6    +130.6     +71.5     +59.6
+iteration 2 ``y_i``, worst bit      +232.9    +203.2     +51.1     +56.9     +19.5     +22.3
+iteration 2 ``y_q``, worst bit      +281.4    +252.5     +51.7     +60.1     +19.8     +23.5
+``store_word[4]`` (``ID``)          +168.2     +60.7    +143.6    +132.0     +75.8     +58.8
+================================  ========  ========  ========  ========  ========  ========
+
+Iteration 1's ``y_q[0]`` is the block's worst setup path at SS, +1.8 ps
+(``total[1][33]`` through the minimum detect and the OR), and ``y_i[0]`` has
++59.1 ps: the two ORs had no free site nearer their targets, and their wires
+from the detects near x = 40 to 47 um reach sites at x = 117 to 122 um,
+above the register file, and on to the registers at x = 194 um. The margin
+is met but thin, and a layout with free sites kept near the ``y`` registers
+was not tried.
+
 Left open
 ---------
 
