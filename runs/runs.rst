@@ -219,3 +219,42 @@ Run 79's placement, with the pins where release 1.1 has them, misses by
 port-1 selects); the repair after the tree closes it. Its final DEF
 (249578fb...) is the same in run 79, in a layout of the same commit in the
 working build, and in CI on a clean clone of that commit.
+
+SRAM check margin (release 1.4)
+-------------------------------
+
+Every level laid out again with the SRAM's setup and hold checks derated by
+1.10 (release_1_4.rst). Slack is sign-off's (setup at SS, hold at FF over
+both modes) where a sign-off ran, and the flow's own, after the routed hold
+ECO, otherwise; "SRAM hold" is the worst hold at FF into an SRAM pin, with
+the 55 ps requirement.
+
+====  ====================================  ===========  ========  ========  =========  ================================
+Run   What changed                          Level        Setup SS  Hold FF   SRAM hold  Result
+====  ====================================  ===========  ========  ========  =========  ================================
+81    the SRAM's check derates in every     release 1.0  --        --        -4.8       pins moved (168 of 235)
+      constraint file                                                        (flow)
+81    the same                              derivative   flow      flow      +13.5      pins moved; ECO 1 on it +13.5
+                                                         +1.9      +10.0     (flow)     (flow)
+81    the same                              low-power    flow      flow      +16.6      pins kept since release 1.3
+                                                         +16.4     +10.5     (flow)
+82    81 and the routed hold ECO            release 1.0  flow      flow      --         hold ECO -4.86 to +9.92 ps; pins
+                                                         +7.5      +9.9                 still moved
+83    pins kept from the released layouts   all four     --        --        --         release 1.0's clock check failed
+                                                                                        (sram_clocks.rst)
+84    an SRAM gate's own branch trimmed     release 1.0  +8.8      +8.8      +13.7      SIGNOFF PASS; abstract adds the
+      after the tree; whole sign-off                                                    RVT layers
+85    whole sign-off                        derivative   +5.9      +8.8      +8.8       SIGNOFF PASS; abstract equal
+85    ECO 1 on run 85's derivative          ECO 1        --        --        --         SIGNOFF FAIL: slew 320.5 ps
+                                                                                        against 320 at an ECO OR
+86    whole sign-off                        low-power    +19.9     +10.4     +15.4      SIGNOFF PASS; abstract equal
+87    ECO 1's OR between its drivers and    ECO 1        --        --        --         cut off by the machine's
+      its load (c490d0e)                                                                replacement
+88    fresh clone of c490d0e                release 1.0  +8.8      +8.8      +13.7      SIGNOFF PASS; DEF as run 84
+89    the same                              derivative   +5.9      +8.8      +8.8       SIGNOFF PASS; DEF as run 85
+89    the same                              ECO 1        +1.8      +8.8      +8.8       SIGNOFF PASS (29); DEF as CI
+90    the same                              low-power    --        --        --         DEF as run 86; stopped before
+                                                                                        its sign-off
+====  ====================================  ===========  ========  ========  =========  ================================
+
+The records of these runs are in release_1_4.rst.

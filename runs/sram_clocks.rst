@@ -39,3 +39,22 @@ here, and the check now holds each SRAM to that: at most two buffers of its
 own above its gate, and a clock within 30 ps of the registers' mean at every
 corner. Run 27 passes both at all three corners (SRAM clocks +1.7 to
 +17.3 ps from the mean).
+
+Branches of their own (run 83)
+------------------------------
+
+Run 83, release 1.0 laid out again with the SRAM's check derates and its
+released pins kept, failed the first check at all three corners: the pulse
+SRAM gates of carriers 0, 2 and 3, side by side along the north edge, hung
+under ``clkbuf_5_4_0_clk`` (BUFx3), which the tree builder had placed among
+them and which served them alone, with a level-6 buffer and a leaf buffer of
+their own under it, three buffers in all. Their clocks were still within
+-1.4 to +11.2 ps of the registers' mean.
+
+After the tree the flow now takes out the topmost such buffer wherever a gate
+has more than two of its own, and hangs its loads on the net that drove it
+(``flow/sram_branches.tcl``, before the repair after the tree). In run 84 it
+took out ``clkbuf_5_4_0_clk`` alone; the check passes at all three corners,
+with at most two buffers of a gate's own and the SRAM clocks -16.1 to
++10.6 ps from the registers' mean. The derivative and the low-power layout
+had no such branch, and the step took out nothing there.
