@@ -793,3 +793,56 @@ Inside the block, the flip-flops behind the new clock gates keep their
 shift-mode hold checks: ``scan_en`` is left free in the flow and held only
 by sign-off's modes, and ``make i2lp-lp-gate-paths`` lists the setup and
 hold of the gates' enables and of the shift paths behind them at SS and FF.
+
+SRAM check margin (release 1.4)
+-------------------------------
+
+Release 1.4 lays out all four levels again under constraints that derate the
+SRAMs' setup and hold checks as well as their delays (Views above), so that
+every SRAM input pin has 55 ps of hold and of setup at every corner. Its
+views replace those of the earlier releases under the same cell names
+(``buyo_cfr``, and ``buyo_cfr_i2`` for the derivative, ECO 1 and the
+low-power layout), and the figures elsewhere on this page that name earlier
+runs are those of the earlier layouts.
+
+What does not change for the top:
+
+- The ports' behaviour, the port budgets and the form of the hand-off
+  constraints. The RTL is unchanged.
+- The abstracts of ``buyo_cfr_i2``: the derivative's, ECO 1's and the
+  low-power layout's LEFs are release 1.1's byte for byte (sha256
+  72d2ac2954a102fb...). Release 1.0's LEF keeps its outline, every pin and
+  its routing obstructions, and adds obstructions on the RVT implant layers
+  (``RVTN``, ``RVTP``) over the whole block, as the derivative's has, from
+  the RVT hold cells of the hold ECO on its routed wires.
+- The supply grid.
+
+What changes:
+
+- The clock tree, and with it the clock pins' latency in the Liberty
+  models. Mean arrival at the registers at SS, TT and FF:
+
+  ==================  =====================  =====================
+  Level               Before                 Release 1.4
+  ==================  =====================  =====================
+  ``buyo_cfr``        263, 194, 156 ps (36)  285, 214, 175 ps (88)
+  Derivative          291, 218, 178 ps (65)  313, 235, 192 ps (89)
+  ECO 1               291, 218, 178 ps (65)  313, 235, 192 ps (89)
+  Low-power layout    297, 223, 182 ps (79)  280, 211, 172 ps (86)
+  ==================  =====================  =====================
+
+  A top balanced to the earlier insertion delay moves the block's ``clk`` by
+  the difference, or takes it off the port budgets. The port delays in the
+  hand-off files count from each layout's own reference flip-flop, so take
+  them from the new files.
+- The top-level read (``make top-read``, ``make i2-top-read``,
+  ``make i2lp-top-read``) meets every port group at SS and FF in both modes
+  on each level. Its thinnest figure is hold at FF: 4.0 ps at ``scan_out``
+  on ``buyo_cfr`` (run 88; 9.4 ps in run 57), 6.1 ps at ``out_*`` on the
+  derivative (run 89; 9.3 ps in run 58), 6.0 ps at ``out_*`` on ECO 1
+  (run 89), and 11.4 ps at
+  the ``pkt_*`` outputs of the low-power layout (run 86; 10.1 ps at ``out_*`` in
+  run 79).
+- Power at TT on the workload (estimate): 65.5 mW for ``buyo_cfr``
+  (64.9 mW), 83.1 mW for the derivative (82.2 mW), 83.1 mW for ECO 1 (82.2 mW) and 68.8 mW for
+  the low-power layout (69.1 mW); the static drop stays under 1.8 %.
