@@ -26,6 +26,73 @@ file and an adaptive pulse builder, in these builds of the same RTL:
 
 <img src="runs/routed.png" alt="Routed layout of buyo_cfr" width="380"> <img src="runs/buyo_cfr_i2_placed_modules.png" alt="buyo_cfr_i2, placed by module" width="420">
 
+## Release 1.4
+
+**Release 1.4 holds the SRAMs' setup and hold checks to the typical-only
+view's 10% margin, and lays out and signs off all four levels again.** Every
+constraint file now derates the fakeram7_256x32's checks by 1.10 early and
+late (`-cell_check`), beside its delay derates, so each SRAM input pin needs
+55 ps of setup and of hold where the view gives a flat 50 ps. Before, the
+checks took no margin, and release 1.0's worst hold at FF (+4.3 ps, a pulse
+SRAM's write data) missed it by about 0.7 ps. The RTL is unchanged.
+Under the new constraints the flow changed in three places
+([runs/release_1_4.rst](runs/release_1_4.rst)):
+
+- release 1.0's flow takes the hold ECO on the routed wires that the
+  derivative's has had since release 1.1 (the routes had left its SRAM
+  address pins at -4.8 ps of hold at FF);
+- every placed level places and fixes its pins from its released layout's
+  pin file (`flow/buyo_cfr_pins.txt`, `flow/buyo_cfr_i2_pins.txt`), since
+  the new constraints had moved the pin placer's pins;
+- after the tree, an SRAM clock gate with more than two buffers of its own
+  hangs one level higher (`flow/sram_branches.tcl`; one buffer on release
+  1.0, none elsewhere).
+
+The derivative's, ECO 1's and the low-power layout's abstracts are release
+1.1's byte for byte (sha256 72d2ac2954a102fb...). Release 1.0's keeps every
+pin and gains obstructions on the two RVT implant layers over the whole
+block, from the RVT hold cells of its new routed hold ECO, as the
+derivative's abstract has had since release 1.1. Layouts and checks are those
+of commit c490d0e; the commits after it change records, pictures and
+documents only.
+
+- `make signoff` (run 88, 8,768 s) and `make i2-signoff` (run 89, 18,245 s,
+  with ECO 1's sign-off after the derivative's), in one fresh clone of
+  c490d0e with an empty build folder, each exit 0: SIGNOFF PASS for
+  `buyo_cfr`, `buyo_cfr_i2` and `buyo_cfr_i2_eco1`, and every hand-off
+  check after each. `make i2lp-signoff` (run 86, 7,425 s, at e65d650, whose
+  low-power flow c490d0e does not change) exit 0: SIGNOFF PASS for
+  `buyo_cfr_i2_lp` and every hand-off check. The worst-path reports show the
+  55 ps requirement at the SRAM pins and fail without it (`make
+  worst-paths-demo`).
+- Runs 88 and 89 rebuilt the final DEFs of release 1.0 and the derivative
+  of runs 84 and 85 (e65d650) byte for byte, and run 90 (`make
+  i2lp-signoff` in the same clone) the low-power layout's of run 86; run 90
+  was stopped before its whole sign-off, to leave the machine to ECO 1's. In
+  run 85, ECO 1's sign-off had failed on one slew (320.5 ps against 320 at
+  SS, at an OR that the ECO had put beside the D pin it feeds); the ECO now
+  places that OR between its drivers and its load.
+- CI (`.ci/run`) passed with an empty HOME on a clean clone of c490d0e in
+  4,373 s, beside runs 88 and 89, and rebuilt the four final DEFs of runs 88
+  to 90.
+- No `--release` run was made on these layouts.
+
+`signoff/pending` holds no row.
+
+| Figure | Limit | Release 1.0 (run 88) | Derivative (run 89) | ECO 1 (run 89) | Low-power (run 86) |
+|---|---|---|---|---|---|
+| Setup at SS, func | >= 0 | +8.8 ps | +5.9 ps | +1.8 ps | +19.9 ps |
+| Hold at SS, TT, FF | >= 0 | +21.2, +14.9, +8.8 ps | +19.2, +14.8, +8.8 ps | +19.2, +14.8, +8.8 ps | +28.0, +16.8, +10.4 ps |
+| SRAM pins, hold at FF (55 ps needed) | >= 0 | +13.7 ps | +8.8 ps | +8.8 ps | +15.4 ps |
+| Power at TT, workload | (none); logic <= 36.1 mW (low-power) | 65.5 mW | 83.1 mW | 83.1 mW | 68.8 mW, logic 31.7 mW |
+| Cells placed, cell area | about 80,000 | 83,234, 13,610 um2 | 118,412, 18,764 um2 | 118,458, 18,769 um2 | 108,849, 18,015 um2 (<= 18,729) |
+| Static IR drop | <= 3% | 0.98% | 1.74% | 1.74% | 1.48% |
+| Abstract | the release's | pins kept, RVT layers added | release 1.1's | release 1.1's | release 1.1's |
+
+The sections below record releases 1.0 to 1.3 as they were signed off; their
+layouts are superseded by release 1.4's of the same levels, whose figures are
+in the table above and in the release record.
+
 ## Release 1.3
 
 **Release 1.3 signs off `buyo_cfr_i2_lp`, a new layout of release 1.2's
@@ -118,10 +185,11 @@ and the flip-flops behind them keep their shift paths' hold checks (at least
 
 <img src="runs/buyo_cfr_i2_lp_placed_modules.png" alt="buyo_cfr_i2_lp, placed by module" width="520">
 
-The low-power layout of run 79 by module, with the register-file and lane
+The low-power layout by module, with the register-file and lane
 fences (`make i2lp-module-picture`; the routed picture is
-`runs/buyo_cfr_i2_lp_routed.png`, `make i2lp-route-picture`). Both are drawn
-from the final DEF that runs 79 and CI built.
+`runs/buyo_cfr_i2_lp_routed.png`, `make i2lp-route-picture`). Both are now
+drawn from release 1.4's final DEF (runs 86 and 90), as are `runs/routed.png`
+(runs 84 and 88) and `runs/buyo_cfr_i2_placed_modules.png` (runs 85 and 89) at the top.
 
 ## Release 1.2
 
@@ -200,8 +268,10 @@ and 618 cycles at worst over the twelve runs, as before the ECO.
 <img src="runs/buyo_cfr_i2_eco1_routed.png" alt="ECO 1 on the routed derivative: new cells circled, nets routed again in cyan" width="520">
 
 ECO 1 on the routed derivative: the 46 new cells (circled) and the 145 nets
-routed again (cyan), drawn from the ECO's final DEF (run 63's, which run 65 rebuilt byte for byte) by `make BLOCK=buyo_cfr_i2_eco1
-eco-picture`; other cells and wires are hidden. Zoomed views of the two
+routed again (cyan), drawn from the ECO's final DEF of release 1.4 (run 89,
+and CI at c490d0e; the same 46 cells and 145 nets as run 63's, the two OR
+cells of iteration 1's `y[0]` now between their drivers and their load) by
+`make BLOCK=buyo_cfr_i2_eco1 eco-picture`; other cells and wires are hidden. Zoomed views of the two
 combiners are in `runs/buyo_cfr_i2_eco1_routed_zoom*.png`.
 
 ## Release 1.1
@@ -391,13 +461,20 @@ two iterations in [runs/loop_cases.rst](runs/loop_cases.rst) and the views in
   rests on random cycles for 311 compare points. The tree grew to 2,606
   buffers (release 1.2: 1,467), each of the 436 gates with sinks being the
   root of a branch, and sign-off's skew over the tree reads 49.1 ps. The
-  reset's bound in shift has +91.6 ps against release 1.2's +150.9 ps.
-  `make signoff` of release 1.0 was not repeated whole at the release commit
-  (run 72 at 31ad0b7; CI at 1a92cd3 rebuilt its final DEF), and run 78
-  (`make i2-signoff` at 49066da) was stopped during ECO 1's sign-off.
-  CI took 3,508 s beside two sign-off runs, over the 30 minutes aimed at;
-  its three levels run side by side on 8, 7 and 7 threads and oversubscribe
-  the 15 cores.
+  reset's bound in shift has +91.6 ps against release 1.2's +150.9 ps
+  (+102.6 ps in release 1.4's run 86). CI's three levels run side by side
+  on 8, 7 and 7 threads and oversubscribe the 15 cores; release 1.4's CI
+  took 1,938 s beside two sign-off runs.
+- Release 1.4: the routed hold ECO (`flow/eco_hold.tcl`) runs without the
+  flow's dont-use list, so it inserts `HB1xp67_ASAP7_75t_R`, an RVT xp cell
+  that the list bars, on every level (1,765 cells on release 1.0, 2,357 on
+  the derivative); this brought the RVT layers into release 1.0's abstract.
+  Release 1.0's top-level read has its thinnest figure at `scan_out`, hold
+  4.0 ps at FF (runs 84 and 88). ECO 1's setup at SS is +1.8 ps, through
+  an OR of the ECO whose nearest free site is 69 um from its target
+  ([runs/eco1.rst](runs/eco1.rst)). No `--release` run was made on release
+  1.4's layouts, and `runs/signoff.csv` still holds run 79's row for the
+  low-power layout (run 86's record was lost with its machine).
 - The SRAMs have a typical-only Liberty view, derated by 10% either way: its
   delays by 0.90 early and 1.10 late, and its setup and hold checks by 1.10,
   so that its input pins need 55 ps of setup and of hold where the view gives
@@ -476,10 +553,10 @@ iterations.
 CI then runs ECO 1 on the derivative's routed database: the patched model's
 tests and cases, the function's sign-off and the mutant demo on the patched
 RTL, the layout script, sign-off's early checks on its DEF and the
-equivalence check of its hand-off netlist against the patched RTL. The
-derivative's steps also compare its placed pins with the kept pin file
-(`flow/buyo_cfr_i2_pins.txt`) and show that check failing on a pin moved by
-one track. Beside them run the low-power layout's steps (`make test-lp`):
+equivalence check of its hand-off netlist against the patched RTL. Each
+placed level's steps compare its placed pins with its kept pin file
+(`flow/buyo_cfr_pins.txt`, `flow/buyo_cfr_i2_pins.txt`), and the
+derivative's show that check failing on a pin moved by one track. Beside them run the low-power layout's steps (`make test-lp`):
 release 1.2's fourteen bench runs on the low-power RTL, the gate-window,
 register-select and limit-operand checks with their demos, the reset check,
 its function sign-off, its flow through detailed routing and GDS with the
@@ -493,7 +570,9 @@ extraction with the constraints for each mode and corner, checks them (the
 abstract and hand-off constraint checks, the views' timing against that run
 and the top-level read, with their demos, and the equivalence check) and
 reports the register-file read paths and the worst ten setup and hold
-endpoints with sign-off's parasitics; it runs outside CI. `make i2-signoff`
+endpoints with sign-off's parasitics, each report ending with the worst path
+into the SRAMs' pins and its 55 ps requirement (`worst-paths-demo` shows it
+failing without the SRAM's check derates); it runs outside CI. `make i2-signoff`
 does the same for the derivative, with its whole run on four cores, and then
 for ECO 1 on it, with the ECO's slack report (`eco-paths`) and the
 comparison of its abstract with the derivative's (`eco-abstract`).
